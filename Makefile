@@ -56,9 +56,50 @@ xcheck-fault:
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
+# Every check runs, whatever the verdict of the one before, and the target
+# fails if any of them failed.
 signoff: bank-final top-final xcheck scan-shift
-	signoff run signoff/occ_bank.toml --out $(BUILD)/signoff/occ_bank
-	signoff run signoff/occ_top.toml --out $(BUILD)/signoff/occ_top
+	rc=0; \
+	signoff run signoff/occ_bank.toml --out $(BUILD)/signoff/occ_bank || rc=1; \
+	signoff run signoff/occ_top.toml --out $(BUILD)/signoff/occ_top || rc=1; \
+	$(MAKE) own-checks || rc=1; \
+	exit $$rc
+
+# ----------------------------------------------------------------------------
+# Own checks on the signed-off layouts
+# ----------------------------------------------------------------------------
+
+# Flat timing reads the final netlists and parasitics that sign-off wrote for
+# each level, so it runs after both sign-off runs.
+FLAT_TOP  ?= $(BUILD)/signoff/occ_top
+FLAT_BANK ?= $(BUILD)/signoff/occ_bank
+FLAT_OUT  ?= $(BUILD)/flat
+OWN_CPUS  ?= 0-3
+
+.PHONY: own-checks flat-timing cell-mix
+
+own-checks: flat-timing cell-mix
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	rc=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_OUT)/$${corner}_$$mode.rpt \
+	      taskset -c $(OWN_CPUS) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${corner}_$$mode.log 2>&1 \
+	      || { echo "flat timing failed at $$corner $$mode"; rc=1; }; \
+	    grep -h '^FLAT' $(FLAT_OUT)/$${corner}_$$mode.log || { echo "flat timing at $$corner $$mode printed no verdict"; rc=1; }; \
+	  done; \
+	done; \
+	exit $$rc
+
+cell-mix:
+	rc=0; \
+	for odb in $(BUILD)/occ_bank/results/6_final.odb $(BUILD)/occ_top/results/6_final.odb; do \
+	  CHECK_ODB=$$odb taskset -c $(OWN_CPUS) openroad -no_splash -exit scripts/cell_mix.tcl || rc=1; \
+	done; \
+	exit $$rc
 
 views: bank-views top-views
 

@@ -65,7 +65,7 @@ BANK_GRT_KEY := $(call bank_key,$(BANK_CTS_KEY),flow/occ_bank/global_route.tcl,F
 
 BANK_ROUTE_KEY := $(call bank_key,$(BANK_GRT_KEY),flow/occ_bank/detail_route.tcl,Finishing)
 
-BANK_FINAL_KEY := $(call bank_key,$(BANK_ROUTE_KEY),flow/occ_bank/final_report.tcl,End)
+BANK_FINAL_KEY := $(call bank_key,$(BANK_ROUTE_KEY),flow/occ_bank/final_report.tcl flow/lib/names.tcl,End)
 
 BANK_VIEWS_KEY := $(call bank_key,$(BANK_FINAL_KEY),flow/occ_bank/views.tcl constraints/occ_bank.sdc,End)
 

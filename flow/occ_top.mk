@@ -46,11 +46,12 @@ TOP_RTL := $(shell jq -r '.files[]' designs/occ_top.json)
 
 TOP_SYNTH_INPUTS     := $(TOP_RTL) designs/occ_top.json \
                         flow/occ_top/canonicalize.tcl
-TOP_FLOORPLAN_INPUTS := constraints/occ_top.sdc $(wildcard flow/lib/*.tcl) \
+TOP_FLOORPLAN_INPUTS := constraints/occ_top.sdc $(addprefix flow/lib/,checks.tcl floorplan.tcl scan.tcl) \
                         flow/occ_top/setrc.tcl flow/occ_top/floorplan.tcl \
                         flow/occ_top/macros.tcl flow/occ_top/scan.tcl \
                         flow/occ_top/pdn.tcl flow/occ_top/bumps.tcl
 TOP_PLACE_INPUTS     := flow/occ_top/pins.tcl flow/occ_top/place.tcl \
+                        flow/occ_top/place_setup.tcl \
                         flow/occ_top/stitch.tcl flow/occ_top/resize.tcl \
                         flow/occ_top/image.tcl \
                         scripts/check_floorplan.tcl
@@ -61,7 +62,7 @@ TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.t
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
 
 BANK_GDS_FILE    := $(abspath $(BUILD)/occ_bank/results/6_final.gds)
-TOP_FINAL_INPUTS := flow/occ_top/final_report.tcl $(BANK_GDS_FILE)
+TOP_FINAL_INPUTS := flow/occ_top/final_report.tcl flow/lib/names.tcl $(BANK_GDS_FILE)
 TOP_BANK_VIEWS := $(BANK_VIEWS)/occ_bank.lef $(BANK_VIEWS)/occ_bank_slow.lib \
                   $(BANK_VIEWS)/occ_bank_fast.lib $(BANK_VIEWS)/occ_bank_typical.lib
 

@@ -133,6 +133,10 @@ export PRE_DETAIL_ROUTE_TCL  = $(BANK_FLOW)/detail_route.tcl
 # Finishing
 # ----------------------------------------------------------------------------
 
+# Flow-made names that hold a bus index are made bracket-free before the
+# final database, netlist and SPEF are written.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/names.tcl
+
 # Sign-off judges IR drop with the top's feed points, so the flow's own
 # analysis over every pin is left out.
 export PWR_NETS_VOLTAGES =

@@ -263,30 +263,6 @@ foreach iterm $bank_pins {
   set count [pad_load [$driver findITerm A] [expr {$bank_target - [mid_arrival $pin slow]}] clock_pad]
   puts [format "clock: %s target %.1f ps at SS, %d delay cells" [get_full_name $pin] $bank_target $count]
 }
-# The divider flop leads the flops around it by most of the target, so the
-# next flop of its scan chain would miss hold by as much. The resizer leaves
-# that net alone because it also carries the generated clock, so the scan
-# input behind it gets the lead as delay cells here. The first of them sits
-# beside the divider, which keeps the long scan wire off the clock net.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set divider_lead [expr {$target - [mid_arrival [get_pins [$divider getName]/CLK] slow]}]
-set divider_net [[$divider findITerm QN] getNet]
-$divider_net setDoNotTouch 0
-foreach iterm [$divider_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set count [pad_load $iterm $divider_lead scan_pad]
-    puts [format "clock: %s/SI padded by %.1f ps with %d delay cells" [[$iterm getInst] getName] $divider_lead $count]
-  }
-}
-lassign [$divider getLocation] divider_x divider_y
-foreach iterm [$divider_net getITerms] {
-  if {[string match scan_pad_* [[$iterm getInst] getName]]} {
-    place_at [$iterm getInst] $divider_x $divider_y
-  }
-}
-$divider_net setDoNotTouch 1
-
 # The divider is clocked as early as the trunk allows and the AXI tree is
 # padded behind the generated clock. With both corners in one session the
 # timer takes the latency up to a generated clock from one corner only, so
@@ -382,6 +358,49 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $::env(REPORTS_DIR)/4_cts_clock_balanced.rpt
+
+# The divider flop leads the flops around it by most of the target, so the
+# next flop of its scan chain would miss hold by as much, at the fast corner
+# most of all, where the delay cells are quickest. The scan input behind it,
+# reached through any buffers that placement put on the way, gets delay
+# cells one at a time until its hold slack clears the margin. Padding by the
+# slow-corner lead alone left -49.3 ps at FF (run top_cts_b2).
+proc scan_inputs_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_inputs_behind $output]
+      }
+    }
+  }
+  return $found
+}
+
+set pad_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach iterm [scan_inputs_behind [[$divider findITerm QN] getNet]] {
+  set pin_name [[$iterm getInst] getName]/SI
+  set count 0
+  estimate_parasitics -placement
+  while {[get_property [get_pins $pin_name] slack_min] < $hold_margin && $count < 16} {
+    insert_before $iterm $pad_master scan_pad_[incr ::pad_index]
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "clock: %s padded with %d delay cells, hold slack %.1f ps" $pin_name $count \
+    [get_property [get_pins $pin_name] slack_min]]
+}
+
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

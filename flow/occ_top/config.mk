@@ -110,6 +110,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/place_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export POST_RESIZE_TCL               = $(TOP_FLOW)/resize.tcl
@@ -157,6 +158,10 @@ export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route.tcl
 export BANK_GDS        = $(PROJECT_ROOT)/build/occ_bank/results/6_final.gds
 export ADDITIONAL_GDS  = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# Flow-made names that hold a bus index are made bracket-free before the
+# final database, netlist and SPEF are written.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/names.tcl
 
 # Sign-off judges IR drop from the bump feeds, so the flow's own analysis
 # is left out.

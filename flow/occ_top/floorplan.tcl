@@ -83,14 +83,17 @@ set core_width [expr {2 * $bank_width + $spine}]
 set die_width  [expr {$core_width + 2 * $margin}]
 
 # The top's rows are the strips, the spine between the banks and the two
-# channels between the north and south banks. All of them together must
-# hold the top's cells at the target, and the strips take what the spine
-# and channels cannot.
+# channels between the north and south banks. The strips alone hold the
+# top's cells at the target. The spine and channel rows are left to the
+# port registers, buffers and repair, because the spine's vertical tracks
+# cannot carry the nets of logic spread down its length (run top_cts_07:
+# 1,228 nets crossed the middle of the north banks against about 650
+# vertical tracks in the spine).
 set total_area   [expr {$area(north) + $area(south) + $area(spine)}]
 set total_need   [expr {$total_area * $growth / $target}]
 set spine_rows   [expr {($spine - 2 * $halo_x) * (2 * $bank_height + $::env(CHANNEL_WIDTH))}]
 set channel_rows [expr {2 * $bank_width * ($::env(CHANNEL_WIDTH) - 2 * $halo_y)}]
-set strip_need   [expr {max(0.0, $total_need - $spine_rows - $channel_rows) / $core_width}]
+set strip_need   [expr {$total_need / $core_width}]
 
 set strip_area [expr {$area(north) + $area(south)}]
 if {$strip_area <= 0} {

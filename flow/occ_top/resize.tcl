@@ -7,3 +7,12 @@
 # here on placed wires, ahead of legalization, and hold waits for the tree.
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
+
+# The divider and clock mux cells were held FIRM through global placement
+# (place_setup.tcl). They are released here, so that legalization can make
+# room for any cell that repair resized.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}

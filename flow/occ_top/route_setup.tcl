@@ -1,7 +1,16 @@
 # ============================================================================
 # route_setup.tcl
-# Global-route layer capacity of the top
+# Global-route layers and capacity of the top
 # ============================================================================
+
+# The global router blocks M7 over a bank when M7 is the highest signal
+# layer: with M6 taken by the bank and nothing above in range, it counts
+# the layer as unreachable (M7 resources 296,664 with M2-M7 in range,
+# 649,248 with M8 added, read on the clock-tree database of run
+# top_cts_07). M8 therefore enters the range with no capacity, so that
+# nets may cross the banks on M7 and no signal is routed on M8, which
+# carries power. detail_route.tcl takes the range back to M7.
+set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 
 # The platform derates every layer by a quarter. M2 keeps that for pin
 # access, and the upper layers get more of their tracks, because the spine
@@ -9,3 +18,4 @@
 set_global_routing_layer_adjustment M2    0.25
 set_global_routing_layer_adjustment M3    0.20
 set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M8    1.00

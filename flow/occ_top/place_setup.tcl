@@ -1,0 +1,144 @@
+# ============================================================================
+# place_setup.tcl
+# Spine and channel kept for routing; divider and test clock mux fixed
+# beside the clock pin
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Spine and channels
+# ----------------------------------------------------------------------------
+
+# The strips are sized to hold every cell of the top (floorplan.tcl). Soft
+# blockages keep global placement out of the spine and the channels, whose
+# tracks carry the nets between the banks and the strips; legalization and
+# repair may still put buffers there. Left open, the placer spread the
+# allocation and release logic down the spine (run top_cts_07), and the
+# spine's vertical tracks overflowed.
+set west_right  {}
+set east_left   {}
+set bank_bottom {}
+set bank_top    {}
+set south_top   {}
+set north_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "occ_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set middle_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  if {[$box xMax] < $middle_x} {
+    lappend west_right [$box xMax]
+  } else {
+    lappend east_left [$box xMin]
+  }
+  if {[$box yMax] < $middle_y} {
+    lappend south_top [$box yMax]
+  } else {
+    lappend north_bottom [$box yMin]
+  }
+  lappend bank_bottom [$box yMin]
+  lappend bank_top [$box yMax]
+}
+set core [$block getCoreArea]
+set spine_low  [tcl::mathfunc::max {*}$west_right]
+set spine_high [tcl::mathfunc::min {*}$east_left]
+set channel_low  [tcl::mathfunc::max {*}$south_top]
+set channel_high [tcl::mathfunc::min {*}$north_bottom]
+foreach {x1 y1 x2 y2} [list \
+    $spine_low [tcl::mathfunc::min {*}$bank_bottom] $spine_high [tcl::mathfunc::max {*}$bank_top] \
+    [$core xMin] $channel_low [$core xMax] $channel_high] {
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts [format "place setup: soft blockage %.3f %.3f to %.3f %.3f" \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------------
+
+# Left to the placer, the divider register went to the south-east corner
+# while its clock and the AXI registers are at the north end (run
+# top_cts_07: axi_clk insertion 717 ps against 714). The divider, its
+# buffer and the test clock mux are put in the top rows just east of the
+# clock pin, towards the AXI pins, and held FIRM through global placement.
+# resize.tcl releases them to PLACED, so that legalization can make room
+# for any resizing.
+
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match */u_clock_divider/* $name] || [string match */u_clock_mux/* $name]} {
+    lappend clock_cells $inst
+  }
+}
+if {[llength $clock_cells] < 4} {
+  utl::error FLW 841 "found [llength $clock_cells] divider and clock mux cells, expected at least 4"
+}
+
+# Placed instances of a row, as x intervals in DBU
+proc row_intervals {row} {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    if {[$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin]} {
+      lappend taken [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+  return $taken
+}
+
+# First free x at or after x for a cell of the given width, on the site grid
+proc free_x {row x width} {
+  set site  [[$row getSite] getWidth]
+  set box   [$row getBBox]
+  set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+  set taken [row_intervals $row]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach interval $taken {
+      lassign $interval low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    utl::error FLW 842 "no room in row [$row getName] for a clock cell"
+  }
+  return $x
+}
+
+# The clock pin's x, and the rows second and third from the top of the core
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
+  list [[$row getBBox] yMin] $row
+}]]
+set gap [expr {round(1.08 * $dbu)}]
+set x   [expr {$pin_x + round(2.16 * $dbu)}]
+set index 0
+foreach inst $clock_cells {
+  set row [lindex $rows [expr {1 + $index % 2} ] 1]
+  set width [[$inst getMaster] getWidth]
+  set cell_x [free_x $row $x $width]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $cell_x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "clock cells: %-48s at %8.3f %8.3f" [$inst getName] \
+    [expr {double($cell_x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
+  if {$index % 2} {
+    set x [expr {$cell_x + $width + $gap}]
+  }
+  incr index
+}
