@@ -13,7 +13,8 @@ Puttalam-OCC Design Review
 The architecture of Puttalam-OCC was reviewed against its requirements before
 design work began. Each finding is a case that fails under the plan as it then
 stood, and the plan was corrected for each of them. DR-11 to DR-13 were found
-after the plan was first fixed, and DR-14 by the testbench on the first RTL. Bench runs are named by the +test argument of
+after the plan was first fixed, DR-14 by the testbench on the first RTL, and
+DR-15 by the top's first global route. Bench runs are named by the +test argument of
 occ_top_tb, and the Murphi models are run by ``make model``.
 
 The table below gives each failing case with its severity, its fix and the
@@ -87,4 +88,11 @@ DR-14  one bank alone released three times in    minor     four release credits 
        credit loop of three cycles, but with                                                       at least 950)
        registered ends on both sides the loop
        is four cycles.
+DR-15  the top's logic spread down the spine   serious   the strips hold all of the top's rows   the top's global route, the spine
+       and channels, which the first outline               at 60% (section 8.2), soft placement    and channel soft blockages in
+       counted as rows. 1,228 nets then crossed            blockages keep global placement out of  flow/occ_top/place_setup.tcl,
+       the middle of the north banks against               the spine and channels, and M7 is open  runs/top_route.rst
+       about 650 vertical spine tracks, and                over the banks; the die grows to
+       global route overflowed (run                        255.960 um (aspect 1.304) until the
+       top_cts_07).                                        partition is reshaped
 =====  ========================================  ========  ======================================  ==================================

@@ -540,10 +540,24 @@ The outline was fixed at RTL freeze from the synthesised netlists at depth 13.
 The bank's cells with scan flops take 3,716 um2 and its macros 843 um2, which
 at 54% set a core of 88.992 x 94.500 um and a partition of 91.152 x 96.660 um.
 The top's cells with scan flops take 4,977 um2 (4,040 um2 north and 938 um2
-south). At 60% with 15% growth for repair they need 9,541 um2 of rows, of which
-the spine and the channels give 3,767 um2, so the strips were sized at 0.78 of
-a bank's cell area at 54% in the bank's outline. The table below gives the
-fixed outline.
+south). At 60% with 15% growth for repair they need 9,541 um2 of rows.
+
+The first fixed outline (196.344 x 236.790 um, aspect 1.206) counted 3,767 um2
+of spine and channel rows among those rows, and gave the strips only the
+rest (22.41 um north, 7.56 um south). Global placement then spread the
+allocation and release logic down the spine, and the top's global route
+overflowed: in run top_cts_07, 1,228 nets crossed the middle of the north
+banks against about 650 vertical tracks in the spine. The outline was
+therefore revised after RTL freeze (design review DR-15) to the derivation of
+section 8.2: the strips hold all of the top's rows, 9,541 um2 over the core
+width of 194.184 um, or 49.13 um, shared 81% north and 19% south by the placed
+area of their units. The spine and channels keep their rows for port
+registers, buffers and repair, and soft placement blockages keep global
+placement out of them. The partition outline is unchanged, so the die is
+taller than the aspect of 1.2 that section 8.2 aims at. Restoring 1.2 needs a
+wider and shorter partition (section 8.2, h = 1.2 w + 0.1 c - s / 2), which
+means a new partition floorplan; until then the aspect is 1.304 and is listed
+as a miss. The table below gives the revised outline.
 
 ========================================  =================
 Quantity                                  Fixed value
@@ -551,11 +565,11 @@ Quantity                                  Fixed value
 partition outline                         91.152 x 96.660 um
 spine width                               11.88 um
 channel between north and south copies    11.34 um
-north strip                               22.41 um
-south strip                               7.56 um
-die width x height                        196.344 x 236.790 um
-die area                                  46,492 um2
-die aspect (height / width)               1.206
+north strip                               39.42 um
+south strip                               9.72 um
+die width x height                        196.344 x 255.960 um
+die area                                  50,256 um2
+die aspect (height / width)               1.304
 ========================================  =================
 
 8.3 Macro placement

@@ -58,6 +58,7 @@ TOP_PLACE_INPUTS     := flow/occ_top/pins.tcl flow/occ_top/place.tcl \
 TOP_CTS_INPUTS       := flow/occ_top/clock.tcl flow/occ_top/clock_repair.tcl \
                         flow/occ_top/report.tcl
 TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.tcl \
+                        flow/occ_top/global_route_stage.tcl \
                         flow/occ_top/detail_route.tcl
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
 
@@ -154,12 +155,13 @@ $(TOP_CTS_ODB): $(TOP_STAMPS)/cts.sha
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global routing stops on overflow, so detailed routing only ever starts
-# from a global route without it.
+# Global routing is allowed to end with overflow at the top (config.mk,
+# GLOBAL_ROUTE_ARGS), so detailed routing can start from a congested
+# result; its overflow is reported by the stage.
 top-route: $(TOP_ROUTED_ODB)
 
 $(TOP_ROUTED_ODB): $(TOP_STAMPS)/route.sha
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------

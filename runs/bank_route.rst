@@ -82,11 +82,56 @@ The four failures and what followed:
   reset ends, and the gate-level runs of the bank pass 24 of 24.
 - record: runs/signoff.csv had no row yet.
 
-4 Not checked
+4 Reruns with the fixes
+=======================
+
+bank_route_02 routed the wider straps and the scan_out buffers (commit
+fa98f7c, from global route on). Its sign-off run (bank_r2) failed power,
+parasitics and ir on one cause: the flow named the buffers
+``scan_out[2]_buffer`` and their nets ``scan_out[2]_buffered``, which the
+extracted SPEF escapes differently from the netlist::
+
+  fail SS: 8 of 24538 loaded nets have no or partial parasitics (unrouted or
+  open?): _0432_, scan_out[3]_buffered, scan_out[2]_buffered, ...
+  error run: the parasitics do not fit the layout (instance
+  scan_out\[2\]_buffer:A not found)
+
+flow/lib/names.tcl now renames every flow-made top-level name with a bus
+index before the final database is written (scan_out_2_buffer), which reran
+only the final stage and the views (bank_route_03, commit 69f7650). Its
+sign-off run (bank_r3) passes every check but one, with the figures below
+(SS and FF, func mode; shift is the same within 0.1 ps for hold).
+
+===================================== ========================
+Figure                                bank_route_03 (bank_r3)
+===================================== ========================
+setup slack, SS and FF                +30.7 ps, +235.8 ps
+hold slack, FF and SS                 +4.8 ps, +18.6 ps
+clock latency, SS (with SDC driver)   277.8 ps
+clock skew, SS                        44.7 ps
+port skew                             19.6 ps
+clock-pin slew                        27.2 ps
+hold cells                            551, 1.4% of cell area
+SLVT cells                            25.3%
+router and DRC violations             0 and 0
+static IR drop, VDD                   0.607% (4.25 mV)
+power                                 36.1 mW (28.5 mW in the macros)
+cells placed                          24,578
+===================================== ========================
+
+The drop fell from 0.69% to 0.607%, still over the 0.6% share, and its
+worst point moved from the macro to the logic beside the west macro column,
+at ``u_weight_b_u_macro_clock_buffer`` (14.202, 81.81 um)::
+
+  OPEN  ir  fail drop/VDD: 0.60743 % (at most 0.6), 4.25 mV at
+        u_weight_b_u_macro_clock_buffer (14.202, 81.81)
+
+The M5 core straps stand 5.4 um apart, so a cell can sit 2.7 um of 18 nm M1
+and M2 rail from the nearest strap. A run with the M5 straps at 2.7 um is
+the next step for this miss.
+
+5 Not checked
 =============
 
-The routed database already has the fixed outline of 91.152 x 96.660 um
-(die_width_um and die_height_um of the sign-off report). The wider straps and
-the scan_out buffers have not yet been through detailed routing and
-sign-off. Macro timing rests on the typical-only view of
+Macro timing rests on the typical-only view of
 the register file and is an estimate.

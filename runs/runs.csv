@@ -15,3 +15,10 @@ top_place_03,occ_top,placement,after 00b776b,-1.6,-1.6,-9.0,,,,fixed outline 196
 top_cts_00,occ_top,clock tree,after 00b776b,,,,,,,stock tree builder; spine flops 425 to 613 ps (188 ps spread); gates 183 um apart under one buffer (CTS-0029)
 top_cts_04,occ_top,clock tree,after 00b776b,-48.4,,-17.9,,,,padded leaves on placed bank views; spine flops 426 to 468 ps; global route did not converge
 top_cts_07,occ_top,clock tree,after 00b776b,-89.9,-4268,-468,overflow,,,routed bank views; spine flops 493 to 564 ps; axi_clk 717 ps; divider in the far corner; global route overflowed
+bank_route_02,occ_bank,sign-off,fa98f7c,30.7,0,4.8,0,0,3922.7,wider straps and scan_out buffers routed; sign-off bank_r2 failed parasitics on bracketed buffer names
+bank_route_03,occ_bank,sign-off,69f7650,30.7,0,4.8,0,0,3922.7,names made bracket-free; sign-off bank_r3 passes all but IR 0.607% against 0.6%
+top_place_04,occ_top,placement,before 69f7650,16.4,0,-9.7,,,,revised outline 196.344 x 255.960 um; spine and channels soft-blocked; clock cells fixed by the clock pin
+top_cts_08,occ_top,clock tree,before 69f7650,-1.9,-1.9,-49.3,,,5613.8,divider at 83 ps and AXI flops at 446 ps at SS; divider's scan successor not padded behind a placement buffer
+top_cts_09,occ_top,clock tree,69f7650,-1.9,-1.9,-29.9,,,,scan successor of the divider padded with 7 cells; AXI hold misses left at FF
+top_grt_01,occ_top,global route,69f7650,,,,14531,,,M7 open over the banks; overflow settled near 14k after 15 rounds; stopped
+top_grt_02,occ_top,global route,after 69f7650,,,,17245,,,congestion allowed; the router restarted its rounds after each clock-net rule it dropped; stopped

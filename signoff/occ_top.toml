@@ -6,6 +6,10 @@
 include = "signoff/occ_top.limits.toml"
 design  = "designs/occ_top.json"
 
+# The top holds about 40,000 cells and four 24,000-cell partitions, so each
+# tool of the run is given three times its stock time.
+patience = 3
+
 [files]
 synth = "build/occ_top/results/1_synth.v"
 odb   = "build/occ_top/results/6_final.odb"

@@ -20,12 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails follow the rows on M1 and M2. M5 and M6 straps carry the supplies
 # across the partition, and the M6 straps are the pins that the top joins.
 # The M6 straps are twice the stock width, because each macro draws its
-# 4 mW along them from the top's M7 straps 10.8 um apart.
+# 4 mW along them from the top's M7 straps 10.8 um apart. The M5 straps
+# stand 2.7 um apart, half the stock pitch, so that no cell is more than
+# 1.35 um of M1 and M2 rail from a strap: at 5.4 um the logic beside the
+# macro columns dropped 0.607% against the partition's 0.6% (run
+# bank_route_03).
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYER)
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

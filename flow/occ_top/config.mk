@@ -145,6 +145,19 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 # ----------------------------------------------------------------------------
 
+# The spine's mouths carry about 1,100 nets each against about 700
+# vertical tracks (run top_route_01), and global routing settles near
+# 14,000 overflows after ten rounds without converging. This first pass
+# routes in detail from that result, so that the layout, GDS and sign-off
+# exist; the overflow and the violations it leaves are listed as misses.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# The repair after global routing ends in an incremental global route that
+# takes no -allow_congestion and no round limit; on the congested result it
+# ran over 20 minutes without ending (run top_route_01). This pass skips it.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route.tcl

@@ -19,3 +19,17 @@ set_global_routing_layer_adjustment M2    0.25
 set_global_routing_layer_adjustment M3    0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 set_global_routing_layer_adjustment M8    1.00
+
+# The clock tree's nets carry a non-default rule (double spacing). Under
+# congestion the global router drops those rules one net at a time and
+# restarts its overflow rounds after each (GRT-0273), which kept run
+# top_route_01 in global routing for over 25 minutes. The rules are taken
+# off here, so clock nets route at the default spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route setup: non-default rule taken off $ndr_nets nets"
