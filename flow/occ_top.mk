@@ -184,7 +184,12 @@ $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha
 
 top-views: $(TOP_VIEWS_STAMP)
 
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock-to-output.
 $(TOP_VIEWS_STAMP): $(TOP_STAMPS)/views.sha
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/views.tcl) RUN_LOG_NAME_STEM=views
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner || exit 1; \
+	done
 	cp $(TOP_FINAL_GDS) $(TOP_VIEWS)/occ_top.gds
 	cp constraints/occ_top.sdc $(TOP_VIEWS)/occ_top.sdc

@@ -126,9 +126,36 @@ at ``u_weight_b_u_macro_clock_buffer`` (14.202, 81.81 um)::
   OPEN  ir  fail drop/VDD: 0.60743 % (at most 0.6), 4.25 mV at
         u_weight_b_u_macro_clock_buffer (14.202, 81.81)
 
-The M5 core straps stand 5.4 um apart, so a cell can sit 2.7 um of 18 nm M1
-and M2 rail from the nearest strap. A run with the M5 straps at 2.7 um is
-the next step for this miss.
+The M5 core straps stood 5.4 um apart, so a cell could sit 2.7 um of 18 nm
+M1 and M2 rail from the nearest strap.
+
+bank_route_04 (commit b2308cd) puts the M5 core straps 2.7 um apart and
+reruns the bank from the floorplan. Its sign-off run (bank_r4, with --record)
+passes every check::
+
+  PASS  ir           2 of 2 items passed, 346 s
+  PASS  drc          3 of 3 items passed, 462 s
+  SIGNOFF PASS occ_bank: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+===================================== ========================
+Figure                                bank_route_04 (bank_r4)
+===================================== ========================
+setup slack, SS                       +26.0 ps
+hold slack, FF                        +3.4 ps
+clock latency, SS (with SDC driver)   274.5 ps
+clock skew, SS                        47.2 ps
+port skew                             20.2 ps
+static IR drop, VDD                   0.448% (3.14 mV)
+router and DRC violations             0 and 0
+cell area                             3,915.7 um2
+cells placed                          24,528
+wire length                           147,209 um
+===================================== ========================
+
+Its abstract differs from that of bank_route_03 (the obstruction under the
+new straps), so the top must be placed again on it. The top runs of this
+pass (runs/top_route.rst) used the views of bank_route_03.
 
 5 Not checked
 =============

@@ -22,3 +22,6 @@ top_cts_08,occ_top,clock tree,before 69f7650,-1.9,-1.9,-49.3,,,5613.8,divider at
 top_cts_09,occ_top,clock tree,69f7650,-1.9,-1.9,-29.9,,,,scan successor of the divider padded with 7 cells; AXI hold misses left at FF
 top_grt_01,occ_top,global route,69f7650,,,,14531,,,M7 open over the banks; overflow settled near 14k after 15 rounds; stopped
 top_grt_02,occ_top,global route,after 69f7650,,,,17245,,,congestion allowed; the router restarted its rounds after each clock-net rule it dropped; stopped
+top_route_01,occ_top,global route,after 69f7650,,,,12095,,,clock-net rules removed; passed global routing; the repair's incremental route ran over 20 minutes; stopped
+top_route_02,occ_top,global route,after 69f7650,,,,12095,,,incremental route after power recovery stopped with GRT-0116 on congestion
+bank_route_04,occ_bank,sign-off,b2308cd,26.0,0,3.4,0,0,3915.7,M5 core straps at 2.7 um; IR drop 0.448%

@@ -4,15 +4,15 @@ occ_bank,bench_random_spread_results_per_kilocycle,3547
 occ_bank,bench_release_latency_cycles,8
 occ_bank,bench_results_per_kilocycle,3555
 occ_bank,bench_single_bank_releases_per_kilocycle,1000
-occ_bank,cell_area_um2,3922.75
+occ_bank,cell_area_um2,3915.68
 occ_bank,core_area_um2,8409.74
 occ_bank,die_area_um2,8810.75
 occ_bank,excepted_endpoints,0
 occ_bank,exceptions,1
-occ_bank,hold_slack_ns,0.00482
+occ_bank,hold_slack_ns,0.003428
 occ_bank,period_ns,1
-occ_bank,power_mw,36.0632
-occ_bank,setup_slack_ns,0.030673
+occ_bank,power_mw,36.0625
+occ_bank,setup_slack_ns,0.026004
 occ_bank,synth_cells,23420
 occ_bank,timed_endpoints,23340
-occ_bank,wire_length_um,146585
+occ_bank,wire_length_um,147209

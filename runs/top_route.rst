@@ -93,7 +93,14 @@ rules off before routing.
 top_route_01 then passed global routing with 12,095 overflows, but the
 repair after it ends in an incremental global route that takes neither
 -allow_congestion nor a round limit, and it had not ended after 20 minutes.
-That repair is skipped (SKIP_INCREMENTAL_REPAIR).
+That repair is skipped (SKIP_INCREMENTAL_REPAIR). In top_route_02 the stock
+stage still stopped, in the incremental route after power recovery::
+
+  global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+flow/occ_top/global_route_stage.tcl now replaces the stock stage: one global
+route with congestion allowed, the reports, the guides and the database.
 
 Detailed routing is started from the congested result in this first pass,
 against the rule of starting only from a route without overflow, so that the
