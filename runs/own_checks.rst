@@ -21,9 +21,11 @@ scripts/xcheck_reset.sh             clock divider without its reset             
 scripts/scan_shift.sh               bank chain 1 with one SI pin tied low                  SCAN FAIL occ_bank chain 1: 700 flops, then no SI pin or scan_out after ...
 scripts/scan_shift.sh               bank chain 2 with one SE pin tied low                  SCAN FAIL occ_bank chain 2: 1401 flops expected, 766 of 1529 bits wrong
                                     (tests/faults/scan_break_chain.py)
+scripts/flat_timing.tcl             a top sign-off folder that does not exist              FLAT FAIL: missing /tmp/flatbad/none/layout/final.v (exit 1)
 ==================================  =====================================================  ==========================================================================
 
 The four-state check passed a copy in which the allocator's rotation pointer
 had lost its reset, because Icarus takes the else branch of an unknown
 condition; only a fault that keeps a register unknown through that branch is
-seen. scripts/flat_timing.tcl has not yet run, since it needs the routed top.
+seen. scripts/flat_timing.tcl failed on a missing input, and on the routed
+top of run top_route_03 (FLAT FAIL at SS and FF in both modes; runs/top_route.rst).

@@ -25,3 +25,4 @@ top_grt_02,occ_top,global route,after 69f7650,,,,17245,,,congestion allowed; the
 top_route_01,occ_top,global route,after 69f7650,,,,12095,,,clock-net rules removed; passed global routing; the repair's incremental route ran over 20 minutes; stopped
 top_route_02,occ_top,global route,after 69f7650,,,,12095,,,incremental route after power recovery stopped with GRT-0116 on congestion
 bank_route_04,occ_bank,sign-off,b2308cd,26.0,0,3.4,0,0,3915.7,M5 core straps at 2.7 um; IR drop 0.448%
+top_route_03,occ_top,sign-off,after b0fbeaf,-340.2,-328318,-292.0,12095,19844,5614.2,congestion allowed; two rounds of detailed routing; sign-off top_r1 ran every check; 1094 DRC and 166 LVS shorts

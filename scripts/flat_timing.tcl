@@ -50,7 +50,7 @@ read_verilog [need_file $top_out/layout/final.v]
 link_design occ_top
 
 read_spef [need_file $top_out/parasitics/$corner.spef]
-set banks [lsort [get_full_name [get_cells u_bank*]]]
+set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
 if {[llength $banks] != 4} {
   puts "FLAT FAIL: found [llength $banks] bank copies, expected 4"
   exit 1
@@ -70,9 +70,9 @@ set_propagated_clock [all_clocks]
 set channel [open $report w]
 set failures {}
 
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns  [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts $channel [format "%-28s %s %s" "corner, mode" $corner $mode]
 puts $channel [format "%-28s %10.1f ps" "setup WNS" $setup_wns]
 puts $channel [format "%-28s %10.1f ps" "setup TNS" $setup_tns]
@@ -88,36 +88,92 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
+# Clock pins (rclk and wclk) of the register-file macros inside one bank
+# copy, six for its three macros. The bank's
+# netlist names each macro flat (u_meta/u_macro), so the macros are found
+# by their cell and not by a path pattern.
+proc macro_clock_pins {bank} {
+  set pins {}
+  foreach cell [get_cells $bank/*] {
+    if {[get_property $cell ref_name] ne "fakeregfile_128x64"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_name $pin] in {rclk wclk}} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 puts $channel ""
 puts $channel [format "%-44s %-8s %10s" "clock pin" "clock" "latency ps"]
 
 set limits [dict create clk 595.0 axi_clk 714.0]
-foreach bank $banks {
-  set pin [get_pins $bank/clk]
-  puts $channel [format "%-44s %-8s %10.1f" [get_full_name $pin] clk [arrival $pin]]
+# A partition's clock pin is a hierarchical pin with no timing vertex of
+# its own, so its latency is read at the first cell pins behind it.
+proc partition_pin_arrival {bank} {
+  set latest ""
+  foreach pin [get_pins -of_objects [get_nets $bank/clk]] {
+    if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$bank/clk"} {
+      continue
+    }
+    set value [arrival $pin]
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
 }
 foreach bank $banks {
-  foreach pin [lsort [get_full_name [get_pins $bank/*/u_macro/*clk]]] {
-    set latency [arrival [get_pins $pin]]
-    puts $channel [format "%-44s %-8s %10.1f" $pin clk $latency]
-    if {$latency > [dict get $limits clk]} { lappend failures "$pin at $latency ps" }
+  set latency [partition_pin_arrival $bank]
+  if {$latency eq ""} {
+    lappend failures "no cell pin found behind $bank/clk"
+    continue
+  }
+  puts $channel [format "%-44s %-8s %10.1f" $bank/clk clk $latency]
+}
+foreach bank $banks {
+  set macro_pins [macro_clock_pins $bank]
+  if {[llength $macro_pins] != 6} {
+    lappend failures "$bank has [llength $macro_pins] macro clock pins, expected 6"
+  }
+  foreach pin $macro_pins {
+    set latency [arrival $pin]
+    puts $channel [format "%-44s %-8s %10.1f" [get_full_name $pin] clk $latency]
+    if {$latency > [dict get $limits clk]} { lappend failures "[get_full_name $pin] at $latency ps" }
   }
 }
 
 # Registers by group: spine on each clock, and each bank
 set groups [dict create]
+set untimed [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} { continue }
-  set cell [get_property [get_property $pin cell] ref_name]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {![string match SDF* $cell] && ![string match DFF* $cell]} { continue }
   set clock [get_name [lindex $clocks 0]]
   set name [get_full_name $pin]
   set group "spine $clock"
+  # The divider register makes axi_clk and is clocked early on purpose; it
+  # is listed apart and left out of the skew.
+  if {[string match *u_clock_divider/* $name]} {
+    set group "divider $clock"
+  }
   foreach bank $banks {
     if {[string match "$bank/*" $name]} { set group "$bank $clock" }
   }
-  dict lappend groups $group [arrival $pin]
+  # OpenSTA passes no rising edge through a clock gate whose enable or test
+  # enable is held at 1, as in shift mode, so those registers have no
+  # arrival here. They are counted apart, not timed.
+  set value [arrival $pin]
+  if {![string is double -strict $value] || abs($value) == Inf} {
+    dict incr untimed $group
+    continue
+  }
+  dict lappend groups $group $value
 }
 
 puts $channel ""
@@ -132,18 +188,26 @@ foreach group [lsort [dict keys $groups]] {
   puts $channel [format "%-24s %8d %10.1f %10.1f %10.1f" $group [llength $values] $low [expr {$sum / [llength $values]}] $high]
   set clock [lindex $group end]
   if {$high > [dict get $limits $clock]} { lappend failures "$group up to $high ps" }
-  if {$clock eq "clk"} { lappend clk_all $low $high }
+  if {$clock eq "clk" && ![string match divider* $group]} { lappend clk_all $low $high }
+}
+
+dict for {group count} $untimed {
+  puts $channel [format "%-24s %8d registers with no clock arrival (behind a gate held open)" $group $count]
 }
 
 # Skew through the hierarchy on clk, macros included
 foreach bank $banks {
-  foreach pin [get_pins $bank/*/u_macro/*clk] { lappend clk_all [arrival $pin] }
+  foreach pin [macro_clock_pins $bank] { lappend clk_all [arrival $pin] }
 }
 set clk_all [lsort -real $clk_all]
 set skew [expr {[lindex $clk_all end] - [lindex $clk_all 0]}]
 puts $channel ""
 puts $channel [format "%-28s %10.1f ps" "clk skew through hierarchy" $skew]
 if {$skew > 100.0} { lappend failures "clk skew $skew ps" }
+
+# The worst paths go to the log beside the report
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 puts $channel ""
 if {[llength $failures] == 0} {

@@ -35,4 +35,24 @@ proc rename_bracketed {objects kind} {
 set block [ord::get_db_block]
 set renamed [rename_bracketed [$block getInsts] cell]
 incr renamed [rename_bracketed [$block getNets] net]
+
+# A net named like a cell, such as the clock tree's clock_trunk_1 driven by
+# the cell clock_trunk_1, has SPEF nodes (clock_trunk_1:85) that the reader
+# takes for pins of that cell (run top_route_03, STA-1652). Such a net gets
+# the suffix _net.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL"} {
+    append new _
+  }
+  if {[$net rename $new] == 0} {
+    utl::error FLW 852 "cannot rename net $name to $new"
+  }
+  puts "names: net $name renamed $new"
+  incr renamed
+}
 puts "names: $renamed cells and nets renamed"

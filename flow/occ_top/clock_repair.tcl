@@ -364,7 +364,7 @@ report_clock_tree $::env(REPORTS_DIR)/4_cts_clock_balanced.rpt
 # most of all, where the delay cells are quickest. The scan input behind it,
 # reached through any buffers that placement put on the way, gets delay
 # cells one at a time until its hold slack clears the margin. Padding by the
-# slow-corner lead alone left -49.3 ps at FF (run top_cts_b2).
+# slow-corner lead alone left -49.3 ps at FF (run top_cts_08).
 proc scan_inputs_behind {net} {
   set found {}
   foreach iterm [$net getITerms] {

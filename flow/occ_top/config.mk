@@ -146,12 +146,16 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 
 # The spine's mouths carry about 1,100 nets each against about 700
-# vertical tracks (run top_route_01), and global routing settles near
-# 14,000 overflows after ten rounds without converging. This first pass
-# routes in detail from that result, so that the layout, GDS and sign-off
-# exist; the overflow and the violations it leaves are listed as misses.
+# vertical tracks (counted on the clock-tree database of run top_cts_09),
+# and global routing settles near 12,000 to 14,000 overflows without
+# converging. This first pass routes in detail from that result, so that
+# the layout, GDS and sign-off exist; the overflow and the violations it
+# leaves are listed as misses. Two rounds of detailed routing
+# (DETAILED_ROUTE_END_ITERATION 1) took about 20 minutes on twelve threads in run
+# top_route_03 and left 19,143 violations; more rounds do not pay on a
+# result this congested.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # The repair after global routing ends in an incremental global route that
 # takes no -allow_congestion and no round limit; on the congested result it
