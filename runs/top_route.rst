@@ -183,3 +183,35 @@ levels              the bank views used (bank_route_03) have no passing run
 Passed: lock, size, design, bench, coverage, exceptions, constrained, sdc,
 mutants, goals. The scan shift simulation of the final netlists passes at
 both levels (20 of 20 chains at the top, 4 of 4 in the bank).
+
+6 Flat timing
+=============
+
+scripts/flat_timing.tcl (make flat-timing) read the final netlists and SPEF
+that sign-off wrote for the top (top_r1) and the bank (bank_r3, the bank
+that the top was built on), each bank copy's SPEF by -path, with 5% on-chip
+variation from the SDC. It failed in all four runs:
+
+==========  ============  ===========  ==============================
+Run         Setup WNS     Hold WNS     clk skew through the hierarchy
+==========  ============  ===========  ==============================
+SS func     -655.3 ps     -292.0 ps    446.5 ps
+FF func     -59.6 ps      -294.4 ps    425.5 ps
+SS shift    +8,344.7 ps   -139.1 ps    201.1 ps (timed registers)
+FF shift    +8,787.1 ps   -132.6 ps    210.7 ps (timed registers)
+==========  ============  ===========  ==============================
+
+The worst setup path ends at u_bank0/result_valid_q[0], inside the bank,
+behind a result link that the congested route detoured; the top's own
+sign-off, which times the bank by its Liberty model, reads -340.2 ps. At SS
+func the partition clock pins read 237.5 to 241.4 ps, the 24 macro clock
+pins 489.0 to 496.3 ps, the bank flops 466.6 to 519.1 ps and the AXI flops
+520.6 to 522.0 ps; the spine flops reach 913.1 ps against 595 ps. In shift
+mode OpenSTA gives no clock arrival behind a clock gate held open, so 6,169
+spine registers and 4,954 in each bank copy are counted as untimed there.
+
+The script's first run also needed fixes, each seen on this data: slacks
+were printed in seconds, a partition's clock pin (a hierarchical pin) has
+no arrival and is now read at the cell pins behind it, the macro clock pins
+are rclk and wclk and are found by cell, and the divider register is listed
+apart from the spine flops.
