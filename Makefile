@@ -47,7 +47,7 @@ xcheck-fault:
 	rm -rf $(BUILD)/faults/xcheck
 	mkdir -p $(BUILD)/faults/xcheck
 	cp -r rtl designs tb scripts $(BUILD)/faults/xcheck/
-	cd $(BUILD)/faults/xcheck && patch -p1 < $(CURDIR)/tests/faults/xcheck_unreset_divider.patch
+	cd $(BUILD)/faults/xcheck && patch -p1 < $(CURDIR)/tests/cases/xcheck_unreset_divider.patch
 	if (cd $(BUILD)/faults/xcheck && scripts/xcheck_reset.sh out); then \
 	  echo "unreset divider was not detected"; exit 1; \
 	fi

@@ -15,12 +15,12 @@ flow/lib/checks.tcl                 macro moved off its place, a VDD pin disconn
                                                                                            g_queue[2].u_queue/_2284_/VDD is not on a supply net
 flow/lib/checks.tcl                 SDC with a name that matches nothing, no outputs       STA-0363 pin 'u_nothing/D' not found; There are 165 unconstrained endpoints
 scripts/cell_mix.tcl                placed bank with every cell swapped to SLVT            MIX FAIL: SLVT cells are 100.0 % of cells (exit 1)
-                                    (tests/faults/swap_to_slvt.tcl)
+                                    (tests/cases/swap_to_slvt.tcl)
 scripts/xcheck_reset.sh             clock divider without its reset                        XCHECK FAIL: 521 unknown samples (make xcheck-fault, in CI)
-                                    (tests/faults/xcheck_unreset_divider.patch)
+                                    (tests/cases/xcheck_unreset_divider.patch)
 scripts/scan_shift.sh               bank chain 1 with one SI pin tied low                  SCAN FAIL occ_bank chain 1: 700 flops, then no SI pin or scan_out after ...
 scripts/scan_shift.sh               bank chain 2 with one SE pin tied low                  SCAN FAIL occ_bank chain 2: 1401 flops expected, 766 of 1529 bits wrong
-                                    (tests/faults/scan_break_chain.py)
+                                    (tests/cases/scan_break_chain.py)
 scripts/flat_timing.tcl             a top sign-off folder that does not exist              FLAT FAIL: missing /tmp/flatbad/none/layout/final.v (exit 1)
 scripts/flat_timing.tcl             shift mode with scan_en held at the port (the copy      FLAT FAIL: 25985 registers with no clock arrival
                                     without the fix, on top_r1 and bank_r3)

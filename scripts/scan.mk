@@ -31,7 +31,7 @@ scan-shift-top: bank-final top-final
 scan-fault: scan-shift-bank
 	for pin in SI SE; do \
 	  mkdir -p $(SCAN_BUILD)/fault_$$pin || exit 1; \
-	  tests/faults/scan_break_chain.py $(SCAN_BANK_NETLIST) $(SCAN_BUILD)/occ_bank/chains.txt 1 $$pin \
+	  tests/cases/scan_break_chain.py $(SCAN_BANK_NETLIST) $(SCAN_BUILD)/occ_bank/chains.txt 1 $$pin \
 	    $(SCAN_BUILD)/fault_$$pin/occ_bank_fault.v || exit 1; \
 	  if $(SCAN_RUN) occ_bank $(SCAN_BUILD)/fault_$$pin/occ_bank_fault.v $(SCAN_BUILD)/fault_$$pin/run; then \
 	    echo "scan fault on $$pin was not detected"; exit 1; \
