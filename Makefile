@@ -16,6 +16,7 @@ include flow/occ_bank.mk
 include flow/occ_top.mk
 include model/model.mk
 include scripts/scan.mk
+include scripts/gate.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -119,6 +120,7 @@ signoff:
 	$(MAKE) xcheck || rc=1; \
 	$(MAKE) scan-shift-bank || rc=1; \
 	$(MAKE) scan-shift-top || rc=1; \
+	$(MAKE) gate-sim || rc=1; \
 	$(MAKE) bank-sources || rc=1; \
 	signoff run signoff/occ_bank.toml --out $(BUILD)/signoff/occ_bank || rc=1; \
 	signoff run signoff/occ_top.toml --out $(BUILD)/signoff/occ_top || rc=1; \

@@ -21,11 +21,14 @@ scripts/xcheck_reset.sh             clock divider without its reset             
 scripts/scan_shift.sh               bank chain 1 with one SI pin tied low                  SCAN FAIL occ_bank chain 1: 700 flops, then no SI pin or scan_out after ...
 scripts/scan_shift.sh               bank chain 2 with one SE pin tied low                  SCAN FAIL occ_bank chain 2: 1401 flops expected, 766 of 1529 bits wrong
                                     (tests/cases/scan_break_chain.py)
+scripts/gate_sim.sh                 bank with the buffer driving u_weight_rg wdata_in[62]  GATE FAIL latency: BENCH FAIL cycle 107 test latency: release word of slot
+                                    turned into an inverter                                0 expected 37000000000046c00000317b000045410000 actual
+                                    (tests/cases/gate_invert_driver.py)                    37000000000046c000000000000045410000; the other four tests fail likewise
 scripts/flat_timing.tcl             a top sign-off folder that does not exist              FLAT FAIL: missing /tmp/flatbad/none/layout/final.v (exit 1)
-scripts/flat_timing.tcl             shift mode with scan_en held at the port (the copy      FLAT FAIL: 25985 registers with no clock arrival
+scripts/flat_timing.tcl             shift mode with scan_en held at the port (the copy     FLAT FAIL: 25985 registers with no clock arrival
                                     without the fix, on top_r1 and bank_r3)
 scripts/route_counts.tcl            the first pass's plan, every link through the mouths   ROUTE COUNTS FAIL: 2 regions over 80% (make route-counts-fault, in CI)
-flow/occ_bank/eco_apply.tcl         not yet run on a bad input                              the guard compares wire entries before and after; the database that
+flow/occ_bank/eco_apply.tcl         not yet run on a bad input                             the guard compares wire entries before and after; the database that
                                                                                            led to it held 235,038 of 1,248,819 (sign-off bank_r7 failed)
 Makefile bank-sources               a committed list with one VDD point moved              git diff fails on the rewritten point (make: bank-sources Error 1)
 ==================================  =====================================================  ==========================================================================

@@ -62,23 +62,9 @@ esac
 # Cell models
 # ----------------------------------------------------------------------------
 
-# Functional models come from the typical Liberty of every Vt. Yosys skips
-# the integrated clock gates, whose model is in the bench.
-liberty=()
-for group in AO INVBUF OA SEQ SIMPLE; do
-  for vt in LVT RVT SLVT; do
-    liberty+=("$(ls "$flow_home"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*)")
-  done
-done
-
-models=""
-blackboxes=""
-for file in "${liberty[@]}"; do
-  models+="read_liberty -ignore_miss_func $file; "
-  blackboxes+="read_liberty -lib $file; "
-done
-
-yosys -q -l "$out/cells.log" -p "$models write_verilog -noattr $out/cells.v"
+# The clock gate's model is in the bench
+source "$root/scripts/cell_models.sh"
+write_cell_models "$flow_home" "$out"
 
 # ----------------------------------------------------------------------------
 # Chain structure
