@@ -109,6 +109,8 @@ set strip(north) [expr {$strips - $strip(south)}]
 # Signal tracks across a span on the given layers, less the top's power
 # straps (flow/occ_top/pdn.tcl) and the clock trunk. A strap pair of the
 # given width, spacing and pitch blocks its width plus one track each side.
+# Layers named in bare have no straps there, as M7 in the spine between the
+# strips (flow/occ_top/bumps.tcl).
 set straps {
   M2 {0.018 0.252 0.54}
   M5 {0.120 0.072 5.4}
@@ -117,13 +119,13 @@ set straps {
 }
 set trunk {M5 3 M7 3}
 
-proc tracks {span layers {with_trunk 0}} {
+proc tracks {span layers {with_trunk 0} {bare {}}} {
   set total 0
   foreach name $layers {
     set layer [[ord::get_db_tech] findLayer $name]
     set pitch [expr {double([$layer getPitch]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set count [expr {floor($span / $pitch)}]
-    if {[dict exists $::straps $name]} {
+    if {[dict exists $::straps $name] && $name ni $bare} {
       lassign [dict get $::straps $name] width spacing strap_pitch
       set blocked [expr {2 * (ceil($width / $pitch) + 1)}]
       set count [expr {$count - floor($span / $strap_pitch * $blocked)}]
@@ -157,7 +159,7 @@ proc region {name demand supply} {
   lappend ::regions [list $name $demand $supply]
 }
 
-set spine_tracks   [tracks $spine $vertical 1]
+set spine_tracks   [tracks $spine $vertical 1 M7]
 set channel_tracks [tracks $channel $horizontal]
 set bank_m7        [tracks $bank_width M7]
 

@@ -1,11 +1,71 @@
 # ============================================================================
 # bumps.tcl
-# Supply pins of the top where the bumps land
+# Spine straps and the supply pins under the bumps
 # ============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
+
+# ----------------------------------------------------------------------------
+# M7 straps out of the spine
+# ----------------------------------------------------------------------------
+
+# Every bank link that enters the spine turns in it on M3, M5 or M7, and the
+# spine's vertical tracks at the south mouth ran out in global routing (runs
+# top_route_07 and top_route_09), while the M7 pair there took 28 of its 185
+# M7 tracks. The spine rows hold only repeaters and taps, so between the
+# strips their rails are fed by the M5 straps, which reach the strips and
+# the channels' M6 straps at the crossing. The pair stays in the strips.
+source [file join [file dirname [info script]] frame.tcl]
+set frame [bank_frame]
+dict with frame {}
+set m7 [[ord::get_db_tech] findLayer M7]
+
+set straps_cut 0
+set vias_removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire xMax] <= $spine_low || [$wire xMin] >= $spine_high
+          || [$wire yMax] <= $south_edge || [$wire yMin] >= $north_edge} {
+        continue
+      }
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {"M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            && [$wire yMin] >= $south_edge && [$wire yMax] <= $north_edge} {
+          odb::dbSBox_destroy $wire
+          incr vias_removed
+        }
+        continue
+      }
+      if {[$wire getTechLayer] ne $m7} {
+        continue
+      }
+      lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] left bottom right top shape
+      odb::dbSBox_destroy $wire
+      if {$bottom < $south_edge} {
+        odb::dbSBox_create $swire $m7 $left $bottom $right $south_edge $shape
+      }
+      if {$top > $north_edge} {
+        odb::dbSBox_create $swire $m7 $left $north_edge $right $top $shape
+      }
+      incr straps_cut
+    }
+  }
+}
+puts "Spine: $straps_cut M7 straps cut between the strips, $vias_removed vias removed"
+if {$straps_cut == 0} {
+  utl::error FLW 822 "no M7 strap found in the spine"
+}
+
+# ----------------------------------------------------------------------------
+# Bump feeds
+# ----------------------------------------------------------------------------
 
 # The chip's bumps sit on a square lattice at BUMP_PITCH around the die
 # centre, VDD and VSS in a checkerboard, each over one M9 strap pair. The

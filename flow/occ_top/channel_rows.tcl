@@ -7,32 +7,12 @@
 # cells at all (design review DR-17). Their rows are removed before the tap
 # cells go in, and only the part across the spine stays. A repair buffer
 # put there is legalized into the spine or the strips.
+source [file join [file dirname [info script]] frame.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-
-set spine_low    [$die xMin]
-set spine_high   [$die xMax]
-set channel_low  [$die yMin]
-set channel_high [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "occ_bank"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] < $middle_x} {
-    set spine_low [expr {max($spine_low, [$box xMax])}]
-  } else {
-    set spine_high [expr {min($spine_high, [$box xMin])}]
-  }
-  if {[$box yMax] < $middle_y} {
-    set channel_low [expr {max($channel_low, [$box yMax])}]
-  } else {
-    set channel_high [expr {min($channel_high, [$box yMin])}]
-  }
-}
+set frame [bank_frame]
+dict with frame {}
 
 set removed 0
 foreach row [$block getRows] {

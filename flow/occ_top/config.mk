@@ -118,10 +118,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Strip-end buffers of the links that cross a bank on M7 (feeders.tcl).
 # A band of 36 um holds the 256 result links of a bank at about half of the
-# M7 tracks left by the straps, in eight rows of the strip.
+# M7 tracks left by the straps, in eight rows of the strip. The band stands
+# 30 um off the spine edge. At 4.32 um a link could turn back along the
+# strip into the spine's mouth or jog over the bank for a few routing
+# cells, and both showed in the overflow of top_route_09.
 export FEEDER_BUFFER     = BUFx6f_ASAP7_75t_L
 export FEEDER_BAND_WIDTH = 36
-export FEEDER_BAND_GAP   = 4.32
+export FEEDER_BAND_GAP   = 30
 export FEEDER_ROWS       = 8
 
 # Repair puts wire buffers on the long spine nets wherever their Steiner
