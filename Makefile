@@ -140,7 +140,7 @@ OWN_CPUS  ?= 0-3
 
 .PHONY: own-checks flat-timing cell-mix
 
-own-checks: flat-timing cell-mix
+own-checks: flat-timing cell-mix partition-budgets
 
 flat-timing:
 	mkdir -p $(FLAT_OUT)
@@ -162,6 +162,31 @@ cell-mix:
 	  CHECK_ODB=$$odb taskset -c $(OWN_CPUS) openroad -no_splash -exit scripts/cell_mix.tcl || rc=1; \
 	done; \
 	exit $$rc
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+
+# The budget columns of doc/partition_budgets.rst must match the bank's SDC,
+# which is read on the signed-off bank's netlist. A copy of the SDC with one
+# budget moved must then fail, or a pass would prove nothing.
+BUDGET_NETLIST ?= $(FLAT_BANK)/layout/final.v
+BUDGET_OUT     ?= $(BUILD)/budgets
+BUDGET_CHECK    = FLOW_HOME=$(FLOW_HOME) taskset -c $(OWN_CPUS) $(PYTHON) scripts/partition_budgets.py --check --netlist $(BUDGET_NETLIST)
+
+.PHONY: partition-budgets
+
+partition-budgets:
+	$(BUDGET_CHECK)
+	rm -rf $(BUDGET_OUT)/fault
+	mkdir -p $(BUDGET_OUT)/fault
+	cp constraints/occ_bank.sdc $(BUDGET_OUT)/fault/occ_bank.sdc
+	patch $(BUDGET_OUT)/fault/occ_bank.sdc < tests/cases/budget_output_delay.patch
+	if $(BUDGET_CHECK) --sdc $(BUDGET_OUT)/fault/occ_bank.sdc > $(BUDGET_OUT)/fault/check.log; then \
+	  echo "the edited output budget was not detected"; exit 1; \
+	fi
+	cat $(BUDGET_OUT)/fault/check.log
+	grep -q "^BUDGETS FAIL: func error_event Outside: " $(BUDGET_OUT)/fault/check.log
 
 views: bank-views top-views
 

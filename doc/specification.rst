@@ -707,7 +707,9 @@ ports, which leaves 400 ps inside for the pin buffer, the wire and setup or
 clock-to-output. The budgets count from the mean clock arrival at the
 registers, which is 450 ps at both levels, and need no latency correction
 between them. Flat timing over both levels with extracted parasitics is the
-final judge.
+final judge. The budget of each port group, with its worst boundary slack and
+the clock arrival at the partition pins from flat timing, is given in
+Puttalam-OCC Partition Budgets.
 
 9.4 IR drop
 -----------

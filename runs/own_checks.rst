@@ -31,6 +31,11 @@ scripts/route_counts.tcl            the first pass's plan, every link through th
 flow/occ_bank/eco_apply.tcl         not yet run on a bad input                             the guard compares wire entries before and after; the database that
                                                                                            led to it held 235,038 of 1,248,819 (sign-off bank_r7 failed)
 Makefile bank-sources               a committed list with one VDD point moved              git diff fails on the rewritten point (make: bank-sources Error 1)
+scripts/partition_budgets.py        bank SDC with the output budget moved from 600 to 650  BUDGETS FAIL: func error_event Outside: doc/partition_budgets.rst says
+                                    ps (tests/cases/budget_output_delay.patch)             '600', the SDC and plan give '650', and 31 more such lines (make
+                                                                                           partition-budgets)
+scripts/partition_budgets.py        FF shift flat report with the scan_out row removed     BUDGETS FAIL: .../FF_shift.rpt: port groups ['scan_out'] are not in both
+                                                                                           the report and the SDC
 ==================================  =====================================================  ==========================================================================
 
 The four-state check passed a copy in which the allocator's rotation pointer

@@ -262,6 +262,79 @@ puts $channel ""
 puts $channel [format "%-28s %10.1f ps" "clk skew through hierarchy" $skew]
 if {$skew > 100.0} { lappend failures "clk skew $skew ps" }
 
+# ----------------------------------------------------------------------------
+# Bank boundary by port group
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] bank_port_groups.tcl]
+
+set boundary_bits {}
+foreach pin [get_pins [lindex $banks 0]/*] {
+  lappend boundary_bits [list [get_name $pin] [get_property $pin direction]]
+}
+set boundary_pins [dict create]
+foreach bank $banks {
+  foreach pin [get_pins $bank/*] {
+    dict lappend boundary_pins [get_name $pin] $pin
+  }
+}
+
+# Each group is searched once for setup and once for hold through all of its
+# pins, which keeps the section to seconds against a search for each pin.
+proc worst_slack_through {pins delay} {
+  set worst ""
+  foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slack_field {slack} {
+  if {$slack eq ""} {
+    return [format %11s untimed]
+  }
+  return [format %11.1f $slack]
+}
+
+puts $channel ""
+puts $channel [format "%-28s top %s, bank %s" "bank boundary" $top_out $bank_out]
+puts $channel [format "%-24s %-10s %6s %11s %11s" "port group" "direction" "pins" "setup ps" "hold ps"]
+dict for {group entry} [bank_port_groups $boundary_bits] {
+  lassign $entry direction members
+  set pins {}
+  foreach member $members {
+    lappend pins {*}[dict get $boundary_pins $member]
+  }
+  set setup [worst_slack_through $pins max]
+  set hold  [worst_slack_through $pins min]
+  puts $channel [format "%-24s %-10s %6d %s %s" $group $direction [llength $pins] [slack_field $setup] [slack_field $hold]]
+}
+
+# Early and late clock arrival at each partition pin
+puts $channel ""
+puts $channel [format "%-44s %10s %10s" "bank clock pin" "early ps" "late ps"]
+foreach bank $banks {
+  set early ""
+  foreach pin [get_pins -of_objects [get_nets $bank/clk]] {
+    if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$bank/clk"} {
+      continue
+    }
+    set value [get_property $pin arrival_min_rise]
+    if {$early eq "" || $value < $early} {
+      set early $value
+    }
+  }
+  set late [partition_pin_arrival $bank]
+  if {$early eq "" || $late eq ""} {
+    puts $channel [format "%-44s %10s %10s" $bank/clk missing missing]
+    continue
+  }
+  puts $channel [format "%-44s %10.1f %10.1f" $bank/clk $early $late]
+}
+
 # The worst paths go to the log beside the report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
