@@ -173,7 +173,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing counts of every region stay under 80% (scripts/route_counts.tcl).
 # Global routing must end without overflow, and repair on the routed wires
 # runs in the top's own stage (global_route_stage.tcl).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl

@@ -15,13 +15,14 @@ set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # The platform derates every layer by a quarter. M2 keeps that for pin
 # access. The router floors the derated capacity of each routing cell, so
 # 0.05 on M7 took 18% of its tracks and 0.10 on M5 took 9% (run
-# top_route_08). Above M3 the top's wires pass over the banks, the channels
-# and the spine, where there are few pins, so those layers are not derated
-# and M3 only by 0.05. With that the overflow after 30 rounds fell from
-# 1,082 to 228 on the same database (top_route_07, top_route_09).
+# top_route_08). The top's wires above M2 pass over the banks, the channels
+# and the spine, where there are few pins, so those layers are not derated.
+# With M4 to M7 free and M3 at 0.05 the overflow after 30 rounds fell from
+# 1,082 to 228 on the same database (top_route_07, top_route_09); what was
+# left was short of vertical tracks at the spine's south mouth, where M3
+# has the most, and was still falling at the 30th round (top_route_11).
 set_global_routing_layer_adjustment M2    0.25
-set_global_routing_layer_adjustment M3    0.05
-set_global_routing_layer_adjustment M4-M7 0.00
+set_global_routing_layer_adjustment M3-M7 0.00
 set_global_routing_layer_adjustment M8    1.00
 
 # The clock tree's nets carry a non-default rule (double spacing). While the
