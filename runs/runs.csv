@@ -37,3 +37,11 @@ top_route_05,occ_top,global route,before 5a68a47,,,,14237,,,M7 only in the link 
 top_route_06,occ_top,global route,before 5a68a47,,,,8866,,,M7 only in the link bands; south strip 14.04 um; overflow at the 20th round; stopped
 top_route_07,occ_top,global route,before 5a68a47,,,,1082,,,south strip 14.04 um; global-route derating halved in an uncommitted copy; overflow after 30 rounds (GRT-0116)
 top_route_08,occ_top,global route,before 5a68a47,,,,1212,,,as top_route_07 with 50 rounds; 1212 at the 30th round; stopped
+top_route_09,occ_top,global route,before 2fc066d,,,,228,,,top_cts_13 database; M3 derated 0.05 and M4-M7 not derated; overflow after 30 rounds
+top_cts_15,occ_top,clock tree,5de25c9,-78.7,-14587,-45.5,,,5644.2,committed flow rerun; hold at FF on AXI read data
+top_route_10,occ_top,global route,before 2fc066d,,,,794,,,top_cts_15 database; derating as top_route_09; overflow at the 20th round; stopped
+top_route_11,occ_top,global route,before 2fc066d,,,,182,,,as top_route_10 with the spine M7 strap pair cut; after 30 rounds
+top_cts_16,occ_top,clock tree,before 2fc066d,-74.3,-1738,-26.8,,,,long-link bands 30 um off the spine edge
+top_route_12,occ_top,global route,before 2fc066d,,,,227,,,top_cts_16 database with the spine M7 pair cut; after 30 rounds
+top_cts_17,occ_top,clock tree,2fc066d,-74.3,-1738,-26.8,,,,spine M7 pair cut in the floorplan; bands 30 um off the spine
+top_route_13,occ_top,global route,2fc066d,,,,32,,,top_cts_17; M3 not derated either; failed at the 50-round limit

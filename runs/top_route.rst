@@ -358,3 +358,69 @@ Detailed routing, finishing and sign-off of the top were not run in this
 pass, because no global route ended without overflow. The top's sign-off
 record stays that of top_r1 (first pass, on bank_route_03), and the flat
 run and insertion-delay figures stay those of top_r1 and bank_r3.
+
+9 Second pass: capacity at the south mouth
+==========================================
+
+The runs below read the congestion reports of the global router every five
+rounds, as in section 8.2. Each global-route trial ran on four threads
+(CPUs 3 to 6, 7 to 10 or 11 to 14) on a copy of a clock-tree database, with
+the route setup of the trial in its own file, and the clock-tree runs used
+the committed flow.
+
+9.1 Derating
+------------
+
+The router floors each routing cell's derated capacity. At 0.05 on M7 the
+resource table of top_route_08 lost 18.0% of the M7 tracks and at 0.10 on
+M5 8.9%, far more than the adjustment. With M4 to M7 not derated and M3 at
+0.05, the database of top_cts_13 (the one that top_route_07 used) ended
+with 228 after 30 rounds instead of 1,082 (top_route_09)::
+
+  M3   Vertical   810055   756295   6.64%
+  M5   Vertical   595840   595840   0.00%
+  M7   Vertical   771771   771771   0.00%
+  Total            3606204   849627   23.56%   3 / 3 / 228
+
+Every overflow left sat over the banks within about 8 um of the spine edge
+and between 20 and 55 um from the die's south edge, on the south banks' own
+result links (``link_data``), which climbed M7 over the bank beside the
+spine and jogged to their pins, because the spine's vertical tracks at the
+south mouth were full. A derating set only in the strips by region
+(set_global_routing_region_adjustment) was tried first and withdrawn: the
+router then reported M7 resources of 1,647,440 against 771,771 tracks, more
+than the layer has.
+
+9.2 Strap pair and band position
+--------------------------------
+
+The spine's M7 strap pair took 28 of its 185 M7 tracks. The pair was cut
+between the strips (flow/occ_top/bumps.tcl). The spine rows hold about 170
+repeaters and 1,452 tap cells, fed by the M5 straps that reach the strips
+and the channels' M6 straps at the crossing; check_power_grid found every
+shape of both nets connected. The long links' bands were moved from 4.32
+to 30 um off the spine edge, so that a link turning back along the strip
+into the mouth, or jogging over the bank, costs more than the path through
+the channel.
+
+============  =====================================  ======  ======  ======  ======  =====
+Run           Database and setting                   Rd 10   Rd 15   Rd 20   Rd 25   Final
+============  =====================================  ======  ======  ======  ======  =====
+top_route_10  top_cts_15, bands at 4.32 um           2,090   892     794     n/a     stopped
+top_route_11  as top_route_10, spine M7 pair cut     1,849   736     679     193     182
+top_route_12  top_cts_16, bands at 30 um, pair cut   894     815     802     240     227
+============  =====================================  ======  ======  ======  ======  =====
+
+The clock-tree run with the bands at 30 um (top_cts_16) read -74.3 ps and
+-1.7 ns of TNS at SS, against -78.7 ps and -14.6 ns with the bands at 4.32
+um (top_cts_15), because fewer crossbar cells were drawn to the spine.
+
+9.3 M3
+------
+
+With M3 not derated either, the committed flow (top_cts_17, the
+placement of top_cts_16 with the pair cut in the floorplan) went to 2,198
+at round 5, 495 at round 10, 274 at round 30 and 32 at round 50
+(top_route_13), all of them 13 result links of the south banks at the
+mouth. The stage failed at its 50-round limit while the overflow was still
+falling, so the limit was raised to 100.
