@@ -140,7 +140,7 @@ OWN_CPUS  ?= 0-3
 
 .PHONY: own-checks flat-timing cell-mix
 
-own-checks: flat-timing cell-mix partition-budgets
+own-checks: flat-timing cell-mix partition-budgets insertion-table-fault insertion-table
 
 flat-timing:
 	mkdir -p $(FLAT_OUT)
@@ -187,6 +187,32 @@ partition-budgets:
 	fi
 	cat $(BUDGET_OUT)/fault/check.log
 	grep -q "^BUDGETS FAIL: func error_event Outside: " $(BUDGET_OUT)/fault/check.log
+
+# ----------------------------------------------------------------------------
+# Clock insertion table
+# ----------------------------------------------------------------------------
+
+# doc/insertion_delay.rst is the hand-off table of clock insertion delay. It
+# must match the flat reports, and every figure must meet its limit. A copy
+# of the reports with one macro clock pin moved past 595 ps must then fail.
+INSERTION_OUT   ?= $(BUILD)/insertion
+INSERTION_TABLE  = $(PYTHON) scripts/insertion_table.py
+
+.PHONY: insertion-table insertion-table-fault
+
+insertion-table:
+	$(INSERTION_TABLE) --check --flat $(FLAT_OUT)
+
+insertion-table-fault:
+	rm -rf $(INSERTION_OUT)/fault
+	mkdir -p $(INSERTION_OUT)/fault
+	$(PYTHON) tests/cases/insertion_slow_macro.py $(FLAT_OUT) $(INSERTION_OUT)/fault
+	if $(INSERTION_TABLE) --flat $(INSERTION_OUT)/fault --run "copy of the flat run with one macro clock pin moved late" \
+	  --output $(INSERTION_OUT)/fault/insertion_delay.rst > $(INSERTION_OUT)/fault/check.log; then \
+	  echo "the late macro clock pin was not detected"; exit 1; \
+	fi
+	cat $(INSERTION_OUT)/fault/check.log
+	grep -q "^INSERTION FAIL: SS func u_bank2/.*/wclk at 612.4 ps" $(INSERTION_OUT)/fault/check.log
 
 views: bank-views top-views
 

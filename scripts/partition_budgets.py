@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 import tempfile
-import textwrap
+from doc_tables import paragraph, table_text
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -232,20 +232,6 @@ def add_measured(tables, flat):
 # Document
 # ----------------------------------------------------------------------------
 
-def table_text(rows, columns):
-    widths = [max(len(column), *(len(row[column]) for row in rows)) for column in columns]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(row[column].ljust(width) for column, width in zip(columns, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
-
-
-def paragraph(text, prefix=""):
-    return textwrap.fill(" ".join(text.split()), width=78, initial_indent=prefix, subsequent_indent=prefix)
-
-
 def document(tables, arguments, pair):
     top, bank = pair
     reports = ", ".join(f"{corner}_{mode}.rpt" for mode in MODES for corner in CORNERS)
@@ -301,7 +287,7 @@ def document(tables, arguments, pair):
     for mode in MODES:
         heading, sentence = sections[mode]
         rows = list(tables[mode].values())
-        table = table_text(rows, BUDGET_COLUMNS + MEASURED_COLUMNS)
+        table = table_text(BUDGET_COLUMNS + MEASURED_COLUMNS, rows)
         text += f"\n{heading}\n{'=' * len(heading)}\n\n{paragraph(sentence)}\n\n{table}\n"
     return text
 
