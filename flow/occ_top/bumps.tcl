@@ -64,6 +64,51 @@ if {$straps_cut == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# M5 straps out of the south mouth
+# ----------------------------------------------------------------------------
+
+# Where channel_rows.tcl removed the spine's rows at the south mouth, the M5
+# straps there feed nothing and are cut back to the rows above and below.
+if {$::env(SPINE_MOUTH_CLEAR)} {
+  set mouth_top [expr {[south_result_top] + round(1.08 * [$block getDbUnitsPerMicron])}]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set mouth_cut 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] <= $spine_low || [$wire xMin] >= $spine_high
+            || [$wire yMax] <= $south_edge || [$wire yMin] >= $mouth_top} {
+          continue
+        }
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          if {"M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            odb::dbSBox_destroy $wire
+          }
+          continue
+        }
+        if {[$wire getTechLayer] ne $m5} {
+          continue
+        }
+        lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] left bottom right top shape
+        odb::dbSBox_destroy $wire
+        if {$bottom < $south_edge} {
+          odb::dbSBox_create $swire $m5 $left $bottom $right $south_edge $shape
+        }
+        if {$top > $mouth_top} {
+          odb::dbSBox_create $swire $m5 $left $mouth_top $right $top $shape
+        }
+        incr mouth_cut
+      }
+    }
+  }
+  puts "Spine: $mouth_cut M5 straps cut in the south mouth"
+}
+
+# ----------------------------------------------------------------------------
 # Bump feeds
 # ----------------------------------------------------------------------------
 
