@@ -20,45 +20,53 @@ set die   [$block getDieArea]
 source [file join [file dirname [info script]] frame.tcl]
 set frame [bank_frame]
 dict with frame {}
-set m7 [[ord::get_db_tech] findLayer M7]
 
-set straps_cut 0
-set vias_removed 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire xMax] <= $spine_low || [$wire xMin] >= $spine_high
-          || [$wire yMax] <= $south_edge || [$wire yMin] >= $north_edge} {
-        continue
-      }
-      if {[$wire isVia]} {
-        set via [$wire getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$wire getTechVia]
+# Cuts the straps of one layer inside the spine between two heights and
+# removes the vias to that layer there. Returns the number of straps cut.
+proc cut_spine_straps {layer_name low high} {
+  upvar frame frame
+  dict with frame {}
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set cut 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] <= $spine_low || [$wire xMin] >= $spine_high
+            || [$wire yMax] <= $low || [$wire yMin] >= $high} {
+          continue
         }
-        if {"M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            && [$wire yMin] >= $south_edge && [$wire yMax] <= $north_edge} {
-          odb::dbSBox_destroy $wire
-          incr vias_removed
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          if {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+              && [$wire yMin] >= $low && [$wire yMax] <= $high} {
+            odb::dbSBox_destroy $wire
+          }
+          continue
         }
-        continue
+        if {[$wire getTechLayer] ne $layer} {
+          continue
+        }
+        lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] left bottom right top shape
+        odb::dbSBox_destroy $wire
+        if {$bottom < $low} {
+          odb::dbSBox_create $swire $layer $left $bottom $right $low $shape
+        }
+        if {$top > $high} {
+          odb::dbSBox_create $swire $layer $left $high $right $top $shape
+        }
+        incr cut
       }
-      if {[$wire getTechLayer] ne $m7} {
-        continue
-      }
-      lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] left bottom right top shape
-      odb::dbSBox_destroy $wire
-      if {$bottom < $south_edge} {
-        odb::dbSBox_create $swire $m7 $left $bottom $right $south_edge $shape
-      }
-      if {$top > $north_edge} {
-        odb::dbSBox_create $swire $m7 $left $north_edge $right $top $shape
-      }
-      incr straps_cut
     }
   }
+  return $cut
 }
-puts "Spine: $straps_cut M7 straps cut between the strips, $vias_removed vias removed"
+
+set straps_cut [cut_spine_straps M7 $south_edge $north_edge]
+puts "Spine: $straps_cut M7 straps cut between the strips"
 if {$straps_cut == 0} {
   utl::error FLW 822 "no M7 strap found in the spine"
 }
@@ -71,41 +79,7 @@ if {$straps_cut == 0} {
 # straps there feed nothing and are cut back to the rows above and below.
 if {$::env(SPINE_MOUTH_CLEAR)} {
   set mouth_top [expr {[south_result_top] + round(1.08 * [$block getDbUnitsPerMicron])}]
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set mouth_cut 0
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire xMax] <= $spine_low || [$wire xMin] >= $spine_high
-            || [$wire yMax] <= $south_edge || [$wire yMin] >= $mouth_top} {
-          continue
-        }
-        if {[$wire isVia]} {
-          set via [$wire getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$wire getTechVia]
-          }
-          if {"M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
-            odb::dbSBox_destroy $wire
-          }
-          continue
-        }
-        if {[$wire getTechLayer] ne $m5} {
-          continue
-        }
-        lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] left bottom right top shape
-        odb::dbSBox_destroy $wire
-        if {$bottom < $south_edge} {
-          odb::dbSBox_create $swire $m5 $left $bottom $right $south_edge $shape
-        }
-        if {$top > $mouth_top} {
-          odb::dbSBox_create $swire $m5 $left $mouth_top $right $top $shape
-        }
-        incr mouth_cut
-      }
-    }
-  }
-  puts "Spine: $mouth_cut M5 straps cut in the south mouth"
+  puts "Spine: [cut_spine_straps M5 $south_edge $mouth_top] M5 straps cut in the south mouth"
 }
 
 # ----------------------------------------------------------------------------
