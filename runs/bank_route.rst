@@ -229,7 +229,25 @@ folder computed the same keys as this checkout for synthesis, the floorplan
 and the views (9b25dcab, cf73130d and 2a075931 at their start), so it would
 reuse every stage of this build.
 
-6 Not checked
+6 Rebuild from an empty build folder (bank_route_06)
+====================================================
+
+The build folder was lost with the machine that held it, so the bank was
+built again by make from the committed flow, on a new machine with the
+same thread counts (eight threads for the bank stages). Every stage
+repeated its earlier result: the hold round made the same 12 Vt swaps,
+eco_apply counted 1,248,819 wire entries before and after, as in
+bank_route_05, and the final report read +24.2 ps of setup at SS and
++6.0 ps of hold at FF. The sign-off run on it (bank_r9) ends::
+
+  SIGNOFF PASS occ_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as bank_r8 (IR drop 0.476% on VSS, clock latency
+287.2 ps, skew 49.7 ps, 146,084 um of wire, 24,661 cells placed). Detailed
+routing took about 2 h of the 2 h 35 min from synthesis to the
+views.
+
+7 Not checked
 =============
 
 Macro timing rests on the typical-only view of

@@ -45,3 +45,4 @@ top_cts_16,occ_top,clock tree,before 2fc066d,-74.3,-1738,-26.8,,,,long-link band
 top_route_12,occ_top,global route,before 2fc066d,,,,227,,,top_cts_16 database with the spine M7 pair cut; after 30 rounds
 top_cts_17,occ_top,clock tree,2fc066d,-74.3,-1738,-26.8,,,,spine M7 pair cut in the floorplan; bands 30 um off the spine
 top_route_13,occ_top,global route,2fc066d,,,,32,,,top_cts_17; M3 not derated either; failed at the 50-round limit
+bank_route_06,occ_bank,sign-off,586ed4c,24.2,0,6.0,0,0,3949.4,rebuilt by make from an empty build folder on a new machine; same swaps, wires and figures as bank_route_05_eco; sign-off bank_r9 SIGNOFF PASS
