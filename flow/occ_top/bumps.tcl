@@ -72,17 +72,6 @@ if {$straps_cut == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# M5 straps out of the south mouth
-# ----------------------------------------------------------------------------
-
-# Where channel_rows.tcl removed the spine's rows at the south mouth, the M5
-# straps there feed nothing and are cut back to the rows above and below.
-if {$::env(SPINE_MOUTH_CLEAR)} {
-  set mouth_top [expr {[south_result_top] + round(1.08 * [$block getDbUnitsPerMicron])}]
-  puts "Spine: [cut_spine_straps M5 $south_edge $mouth_top] M5 straps cut in the south mouth"
-}
-
-# ----------------------------------------------------------------------------
 # Bump feeds
 # ----------------------------------------------------------------------------
 

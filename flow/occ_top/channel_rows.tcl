@@ -38,25 +38,3 @@ puts [format "channel rows: %d rows cut to the spine, %.3f to %.3f um" $removed 
 if {$removed == 0} {
   utl::error FLW 861 "channel rows: no row in the channels"
 }
-
-# ----------------------------------------------------------------------------
-# Spine mouth
-# ----------------------------------------------------------------------------
-
-# The result links of the south banks rise from the south strip and turn to
-# their pins along the lower half of the spine, where every vertical track
-# counts. With SPINE_MOUTH_CLEAR set, the rows from the south strip up to
-# the last result pin go, so that no cell, tap or rail via stands there.
-if {$::env(SPINE_MOUTH_CLEAR)} {
-  set mouth_top [expr {[south_result_top] + round(1.08 * $dbu)}]
-  set cleared 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $south_edge && [$box yMin] < $mouth_top} {
-      odb::dbRow_destroy $row
-      incr cleared
-    }
-  }
-  puts [format "channel rows: %d rows removed in the spine's south mouth, %.3f to %.3f um" $cleared \
-    [expr {double($south_edge) / $dbu}] [expr {double($mouth_top) / $dbu}]]
-}

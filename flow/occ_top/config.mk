@@ -74,10 +74,6 @@ export SOUTH_UNITS     = g_result_port* u_result_xbar
 # strip beside the south mouth (1,948 over capacity at 9.72 um)
 export SOUTH_STRIP_MIN = 14.04
 
-# Rows and M5 straps out of the spine from the south strip to the last
-# result pin (channel_rows.tcl, bumps.tcl)
-export SPINE_MOUTH_CLEAR = 0
-
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

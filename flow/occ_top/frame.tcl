@@ -39,29 +39,3 @@ proc bank_frame {} {
   }
   return $frame
 }
-
-# Top of the highest result pin of the south banks, in database units
-proc south_result_top {} {
-  set block [ord::get_db_block]
-  set die   [$block getDieArea]
-  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-  set top ""
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "occ_bank" || [[$inst getBBox] yMax] > $middle_y} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![string match result_* [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      if {$top eq "" || [$box yMax] > $top} {
-        set top [$box yMax]
-      }
-    }
-  }
-  if {$top eq ""} {
-    utl::error FLW 863 "no result pin found on the south banks"
-  }
-  return $top
-}
