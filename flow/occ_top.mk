@@ -60,7 +60,7 @@ TOP_FLOORPLAN_INPUTS := constraints/occ_top.sdc $(addprefix flow/lib/,checks.tcl
                         flow/occ_top/macros.tcl flow/occ_top/scan.tcl flow/occ_top/frame.tcl flow/occ_top/channel_rows.tcl \
                         flow/occ_top/pdn.tcl flow/occ_top/bumps.tcl
 TOP_PLACE_INPUTS     := flow/occ_top/pins.tcl flow/occ_top/place.tcl \
-                        flow/occ_top/place_setup.tcl flow/occ_top/feeders.tcl flow/lib/units.tcl \
+                        flow/occ_top/place_setup.tcl flow/occ_top/feeders.tcl flow/occ_top/spine_links.tcl flow/lib/units.tcl \
                         flow/occ_top/strip_pull.tcl \
                         flow/occ_top/stitch.tcl flow/occ_top/resize.tcl \
                         flow/occ_top/image.tcl \

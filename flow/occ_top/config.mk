@@ -127,6 +127,11 @@ export FEEDER_BAND_WIDTH = 36
 export FEEDER_BAND_GAP   = 30
 export FEEDER_ROWS       = 8
 
+# Nets between the strips (spine_links.tcl): a sender in the driver's strip
+# and a receiver in the other, in a column of this width beside the spine
+export SPINE_LINK_SENDER = BUFx12f_ASAP7_75t_L
+export SPINE_LINK_COLUMN = 9.72
+
 # Repair puts wire buffers on the long spine nets wherever their Steiner
 # trees run, over the banks and in the channels, which hold no cells. Such a
 # buffer can be up to half a bank width (48 um) from the nearest legal row.

@@ -134,9 +134,6 @@ foreach plan $plans {
   }
 
   set index 0
-  foreach row $rows {
-    set row_taken($row) [row_intervals $row]
-  }
   foreach link $links {
     set iterm [lindex $link 1]
     set net   [$iterm getNet]
@@ -168,21 +165,10 @@ foreach plan $plans {
       set slot [expr {$per_row - 1 - $slot}]
     }
     set row_box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set x [expr {$low + $slot * $step}]
-    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach interval $row_taken($row) {
-        lassign $interval taken_low taken_high
-        if {$x < $taken_high && $x + $width > $taken_low} {
-          set x [expr {[$row_box xMin] + (($taken_high - [$row_box xMin] + $site - 1) / $site) * $site}]
-          set moved 1
-        }
-      }
+    set x [claim_site $row [expr {$low + $slot * $step}] $width]
+    if {$x eq ""} {
+      utl::error FLW 856 "feeders: row [$row getName] has no free site for $base"
     }
-    lappend row_taken($row) [list $x [expr {$x + $width}]]
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [$row_box yMin]
     $buffer setPlacementStatus FIRM

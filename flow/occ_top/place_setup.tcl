@@ -107,6 +107,36 @@ proc free_x {row x width} {
   return $x
 }
 
+# Site for a cell of the given width at x, snapped to the site grid and
+# moved east past anything placed or claimed in the row. Claims are kept
+# per row, so that buffers placed in one go need no new search of the row.
+# Returns "" when the row ends first.
+proc claim_site {row x width} {
+  global claimed
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  if {![info exists claimed($row)]} {
+    set claimed($row) [row_intervals $row]
+  }
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach interval $claimed($row) {
+      lassign $interval low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    return ""
+  }
+  lappend claimed($row) [list $x [expr {$x + $width}]]
+  return $x
+}
+
 # The clock pin's x, and the rows second and third from the top of the core
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -178,3 +208,4 @@ puts "place setup: [llength $credit_flops] crossbar credit registers fixed besid
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] feeders.tcl]
+source [file join [file dirname [info script]] spine_links.tcl]
