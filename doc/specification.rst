@@ -622,12 +622,22 @@ follow the data flow around the banks:
   strip on M7 over bank 0 or 1.
 
 Each link that crosses a bank has a BUFx6f at its strip end, fixed in the
-eight strip rows under a band of M7 36 um wide beside the spine edge of the
-bank that it crosses (flow/occ_top/feeders.tcl), so that the long net's box
-spans that bank. Only links whose every outside end lies in that strip get
+eight strip rows under a band of M7 36 um wide, 30 um off the spine edge of
+the bank that it crosses (flow/occ_top/feeders.tcl), so that the long net's
+box spans that bank. Only links whose every outside end lies in that strip get
 one, which leaves the clock, the core reset and scan enable to the spine. The
 channels have no rows, so they hold no cell at all, and a repair buffer that
 lands there is legalized into the spine or a strip.
+
+The 28 nets between the two strips (accepted, accepted_bank and
+credit_return, from the result ports and the crossbar to the slot reclaim)
+do not run in the spine. Each has a BUFx12f sender in the south strip
+and a BUFx6f receiver in the north strip at the same x, in a column 9.72 um
+wide beside the spine, so that the net between them runs straight up M7 over
+a bank column and the channel (flow/occ_top/spine_links.tcl). Strung up the
+spine as repeater chains, these nets took about 60 of the spine's 740
+vertical tracks at the south mouth, which then overflowed in global routing.
+On M7 the 200 um between sender and receiver take about 50 ps at SS.
 
 The link nets of each region are counted from both synthesised netlists
 before placement (scripts/route_counts.tcl) against the signal tracks left by

@@ -46,3 +46,11 @@ top_route_12,occ_top,global route,before 2fc066d,,,,227,,,top_cts_16 database wi
 top_cts_17,occ_top,clock tree,2fc066d,-74.3,-1738,-26.8,,,,spine M7 pair cut in the floorplan; bands 30 um off the spine
 top_route_13,occ_top,global route,2fc066d,,,,32,,,top_cts_17; M3 not derated either; failed at the 50-round limit
 bank_route_06,occ_bank,sign-off,586ed4c,24.2,0,6.0,0,0,3949.4,rebuilt by make from an empty build folder on a new machine; same swaps, wires and figures as bank_route_05_eco; sign-off bank_r9 SIGNOFF PASS
+top_cts_18,occ_top,clock tree,after e92b002,-830.0,-264015,-1060.8,7528,,6160.4,trial on bank views written from the placed bank; boundary timing meaningless; global route stopped at round 15
+top_cts_19,occ_top,clock tree,e92b002,-34.5,-500,-44.3,,,5643.6,trial on bank views written from the bank's global route (estimate); committed flow
+top_route_14,occ_top,global route,e92b002,,,,53,,,top_cts_19 database; 37 at round 45 then 36 to 89; 53 after 100 rounds (GRT-0116); south banks' result links at the south mouth
+top_cts_20,occ_top,clock tree,after e92b002,-165.1,-32918,-21.8,,,,trial: spine rows and M5 straps out of the south mouth; repeaters of the slot reclaim lost their sites
+top_route_15,occ_top,global route,after e92b002,,,,52,,,top_cts_20 database; 235 at round 30 and 52 at round 45; stopped
+top_route_16,occ_top,global route,after e92b002,,,,1142,,,top_cts_19 database with an M7 keep-out beside the spine over the south banks (uncommitted copy); spine vertical overflow rose; stopped at round 15
+top_cts_21,occ_top,clock tree,after e92b002,-31.0,-1862,-44.3,,,5697.6,trial on top_cts_19's placement: allocator free-map gates and flops clocked 40 ps late; not adopted
+top_cts_22,occ_top,clock tree,after e92b002,-1.3,-1,-77.8,,,5632.2,trial on the views of top_cts_19 with the 28 nets between the strips carried over the banks on M7 (spine_links.tcl); -6.3 ps at placement

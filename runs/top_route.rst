@@ -424,3 +424,77 @@ at round 5, 495 at round 10, 274 at round 30 and 32 at round 50
 (top_route_13), all of them 13 result links of the south banks at the
 mouth. The stage failed at its 50-round limit while the overflow was still
 falling, so the limit was raised to 100.
+
+10 Third pass: a new machine and the south mouth
+================================================
+
+The build folder was lost with its machine, so every result was built
+again by make from the committed flow. The bank repeated bank_route_05
+exactly (bank_route_06, sign-off bank_r9, runs/bank_route.rst section 6).
+While the bank was routed, three trials placed the top on early views of
+the bank, to read the south mouth sooner. A view written from the placed
+bank (top_cts_18) gave the boundary paths nonsense timing (-830.0 ps at SS
+after the tree, on scan_out[8]) and 8,084 overflows at round 10, so it was
+stopped. Views written from the bank's global route, with global-route
+parasitics and propagated clocks, were close enough to serve (top_cts_19).
+
+10.1 The committed flow on early views
+--------------------------------------
+
+On the views from the bank's global route the committed flow read -34.5
+ps at SS after the tree (TNS -0.5 ns) and -44.3 ps of hold at FF. Its
+global route (top_route_14) fell as before to 37 at round 45 and then
+stopped falling::
+
+  Round      5      10     15     20     25     30     35     40     45
+  Overflow   2,184  517    448    446    328    304    258    194    37
+
+  Round      50     55     60     65     70     75     80     85     100
+  Overflow   36     56     81     84     89     71     57     53     53
+
+The final table of the router (round 100) put the rest on M6 (47), M4 (4),
+M3 and M7 (1 each). From round 45 on, every overflow lay over a south bank
+within 8 um of the spine edge, between 15 and 55 um from the die's south
+edge, on the south banks' own result links (link_data), which rose on M7
+over the bank beside the spine and crossed the bank's edge to their pins,
+where no horizontal track is free.
+
+10.2 Three ways to relieve the mouth
+------------------------------------
+
+Each was run on four threads on the same early views.
+
+============  ===========================================  ===========  ==========================
+Run           Change                                       Setup, SS    Overflow by round
+============  ===========================================  ===========  ==========================
+top_route_15  rows and M5 straps out of the spine from     -165.1 ps    235 (30), 65 (40), 52 (45),
+(top_cts_20)  the south strip to the last result pin                    stopped
+top_route_16  M7 keep-out over the south banks, 10.8 um    as           1,082 (10), 1,142 (15),
+              beside the spine, to the last result pin     top_cts_19   stopped
+top_route_17  spine links: the 28 nets between the         see below    see below
+(top_cts_22)  strips carried over the banks on M7
+============  ===========================================  ===========  ==========================
+
+Clearing the mouth of rows and straps (top_route_15) added the M5 strap
+columns' tracks (the spine's gcell columns under the M5 straps hold 25 to
+31 vertical tracks against 37 elsewhere), but it left the overflow where it
+was, and the slot reclaim's repeaters lost their sites at the mouth: the
+tree read -165.1 ps at SS. The option was taken out of the flow again.
+
+The M7 keep-out (top_route_16, in an uncommitted copy of route_setup.tcl)
+made the overflow three times worse at the same rounds, with 315 of it on
+the spine's own vertical tracks between 15 and 30 um. So the spine there
+is really short of vertical tracks, and the climb over the bank was the
+router's only relief. The reports of top_cts_19 put about 575 nets across
+the mouth against about 740 vertical tracks in the spine's routing cells:
+the 504 result links of the south banks and 71 nets that join the two
+strips, of which 35 are the repeater chains of the slot reclaim's inputs.
+
+The third change removes that second group from the spine. The 28 logical
+nets from the south strip to the north strip (accepted, accepted_bank and
+credit_return, read by the slot reclaim) each get a sender in the south
+strip and a receiver in the north strip at the same x, in a column 9.72 um
+wide beside the spine, so that the net between them runs straight up M7
+over a bank, the channel and the other bank (flow/occ_top/spine_links.tcl).
+Its 200 um of M7 have about 2.5 kOhm and 29 fF, about 50 ps, where the
+path through the spine's repeaters took about 200 ps.

@@ -110,8 +110,9 @@ proc free_x {row x width} {
 # Site for a cell of the given width at x, snapped to the site grid and
 # moved east past anything placed or claimed in the row. Claims are kept
 # per row, so that buffers placed in one go need no new search of the row.
-# Returns "" when the row ends first.
-proc claim_site {row x width} {
+# Returns "" when the row ends first, or with exact set, when the site at x
+# is taken.
+proc claim_site {row x width {exact 0}} {
   global claimed
   set box  [$row getBBox]
   set site [[$row getSite] getWidth]
@@ -119,6 +120,7 @@ proc claim_site {row x width} {
     set claimed($row) [row_intervals $row]
   }
   set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  set start $x
   set moved 1
   while {$moved} {
     set moved 0
@@ -130,7 +132,7 @@ proc claim_site {row x width} {
       }
     }
   }
-  if {$x + $width > [$box xMax]} {
+  if {$x + $width > [$box xMax] || ($exact && $x != $start)} {
     return ""
   }
   lappend claimed($row) [list $x [expr {$x + $width}]]

@@ -100,16 +100,19 @@ proc column_rows {side low high} {
 }
 
 # Places a buffer at the first free site of the column, in the first row
-# of the list that has one
-proc place_in_column {buffer rows low high} {
+# of the list that has one, or with exact set, at x itself. Sender and
+# receiver share their x, because a link whose ends are apart turns on a
+# horizontal layer over the bank, where the bank takes every track (run
+# top_route_17).
+proc place_in_column {buffer rows low high {exact 0}} {
   set width [[$buffer getMaster] getWidth]
   foreach row $rows {
-    set site_x [claim_site $row $low $width]
+    set site_x [claim_site $row $low $width $exact]
     if {$site_x ne "" && $site_x + $width <= $high} {
       $buffer setOrient [$row getOrient]
       $buffer setLocation $site_x [[$row getBBox] yMin]
       $buffer setPlacementStatus FIRM
-      return
+      return $site_x
     }
   }
   utl::error FLW 872 "spine links: no free site for [$buffer getName] between $low and $high"
@@ -134,8 +137,8 @@ foreach link $links {
     -load_pins [get_pins ${base}_receiver/A] -buffer_name ${base}_sender -net_name $base]]
   $sender rename ${base}_sender
 
-  place_in_column $sender [column_rows $near $low $high] $low $high
-  place_in_column $receiver [column_rows [expr {$near eq "south" ? "north" : "south"}] $low $high] $low $high
+  set x [place_in_column $sender [column_rows $near $low $high] $low $high]
+  place_in_column $receiver [column_rows [expr {$near eq "south" ? "north" : "south"}] $low $high] $x $high 1
   [[$sender findITerm Y] getNet] setDoNotTouch 1
   puts [format "spine links: %-40s %s to %s, %d far loads, %s column" [$net getName] $near \
     [expr {$near eq "south" ? "north" : "south"}] [llength $far_loads] $column]
