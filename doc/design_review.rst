@@ -90,14 +90,14 @@ DR-14  one bank alone released three times in    minor     four release credits 
        credit loop of three cycles, but with                                                       at least 950)
        registered ends on both sides the loop
        is four cycles.
-DR-15  the top's logic spread down the spine   serious   the strips hold all of the top's rows   the top's global route, the spine
+DR-15  the top's logic spread down the spine     serious   the strips hold all of the top's rows   the top's global route, the spine
        and channels, which the first outline               at 60% (section 8.2), a soft placement  soft blockage in
        counted as rows. 1,228 nets then crossed            blockage keeps global placement out of  flow/occ_top/place_setup.tcl,
        the middle of the north banks against               the spine, the channels have no rows,   runs/top_route.rst; the outline
        about 650 vertical spine tracks, and                and the partition is derived wider and  in runs/top_place.rst (die aspect
        global route overflowed (run                        shorter from the strips' area, so the   1.199)
        top_cts_07).                                        die keeps its aspect of 1.2
-DR-16  the top's grid (M8 and M9 at 18 um,     serious   M8 and M9 straps at their widest (2.0   the top's IR sign-off at 2.4% and
+DR-16  the top's grid (M8 and M9 at 18 um,       serious   M8 and M9 straps at their widest (2.0   the top's IR sign-off at 2.4% and
        bumps on a 36 um lattice) drops 3.10%               um) every 9 um for each rail; M7        the bank's at 0.6% (bank_r8,
        at u_bank3, so a bank cell sees about               straps stay across each bank at 10.8    0.476%); scripts/ir_regions.py
        3.55% with the bank's 0.448%. Solid M7              um and the links use the tracks         gives the top's drop by region
@@ -105,26 +105,26 @@ DR-16  the top's grid (M8 and M9 at 18 um,     serious   M8 and M9 straps at the
        bank without a feed.                                are the crossings of those straps with
                                                            its M6 pins
                                                            (scripts/bank_sources.tcl)
-DR-17  a repeater or register for each of the  serious   no cells in the channels, whose rows    flow/occ_top/channel_rows.tcl,
+DR-17  a repeater or register for each of the    serious   no cells in the channels, whose rows    flow/occ_top/channel_rows.tcl,
        437 links at the spine end of a channel             are removed; each crossing link is      flow/occ_top/feeders.tcl, the
        puts about 437 cells and 870 via stacks             driven from a BUFx6f at its strip end   routing counts
        where every link turns, and registers               under its M7 band; links leaving a      (scripts/route_counts.tcl) and
        there lengthen both credit loops.                   bank have a BUFx4f in the bank          the top's global route
-DR-18  the south strip's result flops spread   serious   bands 36 um wide beside the spine       scripts/route_counts.tcl (south
+DR-18  the south strip's result flops spread     serious   bands 36 um wide beside the spine       scripts/route_counts.tcl (south
        over 150 um while its exits sat within              edge of each crossed bank; the counts   strip at each band edge 256 of 484
        52 um of the centre, so about 400 nets              include the strips at the band edges    tracks), the top's global route
        crossed each band edge.                             and size the strips with the cell
                                                            area
-DR-19  the spine synthesises to 31,674 cells   minor     no logic is added or removed for size;  runs/size.rst
+DR-19  the spine synthesises to 31,674 cells     minor     no logic is added or removed for size;  runs/size.rst
        against the estimate of 15,000.                     the specification's size section gives
                                                            each unit's count and what drives it
-DR-20  detailed routing of the top was         serious   detailed routing starts only from a     flow/occ_top/global_route_stage.tcl
+DR-20  detailed routing of the top was           serious   detailed routing starts only from a     flow/occ_top/global_route_stage.tcl
        started on a global route with 12,095               global route without overflow, which    (no -allow_congestion)
        overflows, and left 19,143 violations.              the stage now enforces
-DR-21  the first flat run used the views of    minor     the top is placed on the views of the   signoff levels check of occ_top
+DR-21  the first flat run used the views of      minor     the top is placed on the views of the   signoff levels check of occ_top
        a bank run that failed its IR drop.                 signed-off bank, and a change of those
                                                            views reruns the top
-DR-22  the flat script timed shift mode for    serious   scan_en is held at every load but the   scripts/flat_timing.tcl, shift
+DR-22  the flat script timed shift mode for      serious   scan_en is held at every load but the   scripts/flat_timing.tcl, shift
        a minority of registers, because                    clock gates' SE pins, and a register    reports: 0 registers untimed (a
        OpenSTA drops the rising arc of a clock             without a clock arrival fails the run   copy without the fix left 25,985
        gate whose SE is held at 1.                                                                 and failed)
@@ -150,16 +150,23 @@ DR-23  the requirements mirror the east pair     serious   none in the design: t
        bank's 450 signal pins face north or                let link pins face the data flow
        south, and the spine cannot widen past
        its limit of 12 um (11.88 um now).
-DR-24  bank pins on M5 at x = 0.012 + 0.048k   minor     a die margin of 0.864 um in x puts the  to be covered by the floorplan check
+DR-24  bank pins on M5 at x = 0.012 + 0.048k     minor     a die margin of 0.864 um in x puts the  to be covered by the floorplan check
        um land half a pitch off the top's M5               pins of both copies on the top's        if the change is adopted
        tracks in both copies (22.5 pitches in              tracks (die 204.552 um wide)
        R0 at 1.08 um, 4,247.5 in MY at 108.432
        um), so each pin blocks two tracks.
-DR-25  the top's M7 and M5 strap pairs are     minor     centre the strap grids on the spine     to be covered by the routing counts
+DR-25  the top's M7 and M5 strap pairs are       minor     centre the strap grids on the spine     to be covered by the routing counts
        not symmetric about the spine, so 41 to             line and let the bank's pin script      if the change is adopted
        44 result pins of a copy sit under an               skip those windows; M7 straps stay
        M7 pair and need a jog, which has no                over the whole bank (DR-16)
        horizontal capacity over a bank.
+DR-26  the spine's south mouth takes the 504     serious   the 28 nets between the strips cross    the top's global route, run
+       result links of the south banks and 71              the banks on M7 from a sender to a      top_route_19 (not yet clean)
+       nets between the strips against about               receiver at one x beside the spine
+       740 vertical tracks; global routing                 (flow/occ_top/spine_links.tcl)
+       ends with 32 to 89 overflows where links
+       climb M7 over a bank and cross its edge
+       (runs top_route_13, 14 and 18).
 =====  ========================================  ========  ======================================  ==================================
 
 The review found no fault in the pin counts against the edges (252 pins at
