@@ -54,3 +54,8 @@ top_route_15,occ_top,global route,after e92b002,,,,52,,,top_cts_20 database; 235
 top_route_16,occ_top,global route,after e92b002,,,,1142,,,top_cts_19 database with an M7 keep-out beside the spine over the south banks (uncommitted copy); spine vertical overflow rose; stopped at round 15
 top_cts_21,occ_top,clock tree,after e92b002,-31.0,-1862,-44.3,,,5697.6,trial on top_cts_19's placement: allocator free-map gates and flops clocked 40 ps late; not adopted
 top_cts_22,occ_top,clock tree,after e92b002,-1.3,-1,-77.8,,,5632.2,trial on the views of top_cts_19 with the 28 nets between the strips carried over the banks on M7 (spine_links.tcl); -6.3 ps at placement
+top_route_17,occ_top,global route,after e92b002,,,,32,,,top_cts_22 database; 158 at round 30 and 30 at round 50; 32 after 100 rounds (GRT-0116)
+top_cts_23,occ_top,clock tree,586ed4c,-74.3,-1738,-26.8,,,5628.3,committed flow on the views of bank_r9; the same figures as top_cts_17
+top_route_18,occ_top,global route,586ed4c,,,,47,,,top_cts_23 database; the rounds of top_route_13 to round 50 (32) and then 46 to 79; 47 after 100 rounds (45 on M6) (GRT-0116)
+top_cts_24,occ_top,clock tree,4ee5fc8,-87.2,-89,-79.4,,,5630.6,spine links on the views of bank_r9; -2.3 ps at placement; rst_n to the core reset register -87.2 ps; one other endpoint -1.6 ps
+top_route_19,occ_top,global route,4ee5fc8,,,,23,,,top_cts_24 database; 45 at round 30; 17 at round 55; 21 to 23 from round 60; stopped at round 72 for the end of the session

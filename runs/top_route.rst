@@ -471,8 +471,8 @@ top_route_15  rows and M5 straps out of the spine from     -165.1 ps    235 (30)
 (top_cts_20)  the south strip to the last result pin                    stopped
 top_route_16  M7 keep-out over the south banks, 10.8 um    as           1,082 (10), 1,142 (15),
               beside the spine, to the last result pin     top_cts_19   stopped
-top_route_17  spine links: the 28 nets between the         see below    see below
-(top_cts_22)  strips carried over the banks on M7
+top_route_17  spine links: the 28 nets between the         -1.3 ps      158 (30), 48 (40), 30 (50),
+(top_cts_22)  strips carried over the banks on M7                       32 after 100 rounds
 ============  ===========================================  ===========  ==========================
 
 Clearing the mouth of rows and straps (top_route_15) added the M5 strap
@@ -497,4 +497,55 @@ strip and a receiver in the north strip at the same x, in a column 9.72 um
 wide beside the spine, so that the net between them runs straight up M7
 over a bank, the channel and the other bank (flow/occ_top/spine_links.tcl).
 Its 200 um of M7 have about 2.5 kOhm and 29 fF, about 50 ps, where the
-path through the spine's repeaters took about 200 ps.
+path through the spine's repeaters took about 200 ps. On the early views
+it took setup after the tree from -34.5 to -1.3 ps at SS (top_cts_22), and
+the global route ended with 32 overflows instead of 53. Senders and
+receivers had landed at different x in that trial, which the flow now
+prevents (the receiver takes the sender's x).
+
+10.3 On the signed-off bank's views
+-----------------------------------
+
+The committed flow without the spine links, rebuilt on the views of
+bank_r9 (top_cts_23), repeated top_cts_17 exactly: -74.3 ps at SS after the
+tree (TNS -1,737.6 ps), -17.7 ps of hold at SS and -26.8 ps at FF. Its
+global route (top_route_18) repeated top_route_13 round for round (2,198,
+495, 459, 435, 353, 274, 75, 50, 46 at rounds 5 to 45) and went on past the
+old limit of 50 rounds. It did not fall further::
+
+  Round      50     55     60     65     70     75     80     85     90
+  Overflow   32     54     70     79     79     59     50     47     46
+
+The stage stopped with GRT-0116 and 47 overflows, 45 of them on M6, over
+the south banks beside the spine.
+
+With the spine links (top_cts_24, commit 4ee5fc8) setup read -2.3 ps at
+placement and -87.2 ps after the tree, but with a TNS of only -88.8 ps
+against -1,737.6 ps. The slot reclaim's paths now pass: the allocator's
+free-map gate enables end at +0.6 and +1.7 ps. Two endpoints fail::
+
+  u_clock_reset/core_reset_n$_DFF_P_/D                       -87.21 (VIOLATED)
+  g_result_port[3].u_result_port/capture_data[41]$_DFF_P_/D   -1.56 (VIOLATED)
+
+The first is rst_n, an input port on the north edge with 450 ps of its
+cycle outside, whose net also reaches the result ports' readies in the
+south strip. Repair hung the core reset register behind the long branch
+(186.8 and 121.4 ps on two wire buffers). The spine links leave port nets
+to the flow, so this net crosses the spine as before.
+
+Its global route (top_route_19) fell faster than any run before it, then
+stood near 20. It was stopped at round 72 for the end of this pass::
+
+  Round      5      10     15     20     25     30     35     40     45
+  Overflow   1,849  379    236    263    209    45     33     28     23
+
+  Round      50     55     60     65     70
+  Overflow   23     17     21     23     23
+
+What is left is again the south banks' result links that climb M7 over
+the bank beside the spine and cross its edge. The detailed route, the
+sign-off of the top and the flat run were not reached in this pass. Two
+changes follow from these runs: rst_n and the scan nets between the strips
+can take the same way over the banks as the spine links, and the south
+banks' own links need more vertical tracks at the mouth than the spine's
+740 less the rest of its traffic.

@@ -14,26 +14,37 @@ four copies of the hardened bank partition (`occ_bank`), each with three
 
 The routed bank (left, run bank_route_05; macros mirrored in two columns on
 the west edge, pins on the spine edge in the east) and the placed top
-(right, run top_cts_14; banks 0 and 2 R0, banks 1 and 3 MY about the spine,
+(right, run top_cts_24; banks 0 and 2 R0, banks 1 and 3 MY about the spine,
 the top's logic in the north and south strips, the link feeders in rows
-under their M7 bands, empty channels). The wedge in the north-east corner is
-cells that the strip pull moved out of the spine and legalization spread.
-The routed top of the first pass (run top_route_03) is in
-`runs/occ_top_route.png`.
+under their M7 bands, the senders and receivers of the spine links beside
+the spine, empty channels). The routed top of the first pass (run
+top_route_03) is in `runs/occ_top_route.png`.
 
 ## Status
 
 The bank partition is **signed off**: `signoff run signoff/occ_bank.toml`
-ends `SIGNOFF PASS occ_bank: 28 passed` on run bank_route_05 with its hold
-round of 12 Vt swaps, at commit 268d8b4 (sign-off run bank_r8,
-`runs/bank_route.rst`). The design as a whole is **not signed off**. The
-top's only routed database is that of the first pass (top_route_03, sign-off
-top_r1), which failed routing, DRC, LVS, timing, clocks, electrical, IR drop
-and levels. The second pass routes the links around the banks and is placed
-on the signed-off bank's views, but its global route still overflows (5,051
-in run top_route_04, and 1,082 in a trial with the router's derating halved,
-run top_route_07), so it has no detailed route, GDS or sign-off run
-(`runs/top_route.rst`, section 8).
+ends `SIGNOFF PASS occ_bank: 29 passed` on run bank_route_06, the bank
+rebuilt by make from an empty build folder with its hold round of 12 Vt
+swaps, at commit 586ed4c (sign-off run bank_r9, `runs/bank_route.rst`,
+section 6). It repeats bank_route_05 (sign-off bank_r8) figure for figure.
+The design as a whole is **not signed off**. The top's only routed database
+is still that of the first pass (top_route_03, sign-off top_r1), which
+failed routing, DRC, LVS, timing, clocks, electrical, IR drop and levels.
+
+The second pass routes the links around the banks and is placed on the
+signed-off bank's views. Its global route still ends with overflow at the
+spine's south mouth, where the south banks' 504 result links turn to their
+pins. Without further change the route ends with 47 overflows after 100
+rounds (run top_route_18). The last change carries the 28 nets between the
+strips over the banks on M7 instead of up the spine (spine links), which
+frees about 60 of the mouth's 740 vertical tracks. On the same views it
+takes the TNS at SS after the clock tree from -1,737.6 to -88.8 ps, and the
+worst path is now rst_n into the core reset register at -87.2 ps, against
+-74.3 ps on the slot reclaim before (runs top_cts_23 and top_cts_24). With
+the spine links the global route fell faster, to 17 overflows at round 55,
+and stood at 21 to 23 until it was stopped at round 72 for the end of this
+pass (run top_route_19). No second-pass top has a detailed route, GDS or
+sign-off run (`runs/top_route.rst`, section 10).
 
 The RTL is frozen at commit fcac8f3 (result-queue depth 13). The bank
 floorplan derives the partition from the strips' area so that the die keeps
@@ -50,32 +61,32 @@ design yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Results per cycle, fixed interleave and streaming, 8 samples a point | at least 3.5 | 3.555 | bench `+test=workload`, sign-off run bank_r8, commit 268d8b4 |
+| Results per cycle, fixed interleave and streaming, 8 samples a point | at least 3.5 | 3.555 | bench `+test=workload`, sign-off run bank_r9, commit 586ed4c |
 | Result-to-release latency, uncontended | at most 16 cycles | 8 | same run |
 | One bank alone, releases per cycle | 1 | 1.000 | same run |
 | Random spread traffic (reported, no limit) | | 3.547 | same run |
-| Bank setup slack, SS, routed, extracted | at least 0 | +24.2 ps | sign-off run bank_r8 (bank_route_05), commit 268d8b4 |
+| Bank setup slack, SS, routed, extracted | at least 0 | +24.2 ps | sign-off run bank_r9 (bank_route_06), commit 586ed4c; the same in bank_r8 (bank_route_05), commit 268d8b4 |
 | Bank hold slack, FF, routed, extracted | at least 0 | +6.0 ps | same run |
 | Bank clock latency, SS, with the SDC's driver | 250 ps planned | 287.2 ps | same run |
 | Bank clock skew, SS | | 49.7 ps | same run |
 | Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.476% | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,816 um2 | same run |
-| Top setup slack, SS, routed, extracted | at least 0 | -340.2 ps (1,599 endpoints); second pass -90.7 ps after the clock tree, not routed | sign-off run top_r1 (top_route_03), after commit b0fbeaf; run top_cts_12 |
+| Top setup slack, SS, routed, extracted | at least 0 | -340.2 ps (1,599 endpoints) first pass; second pass not routed: -74.3 ps after the clock tree, -87.2 ps (rst_n; TNS -88.8 ps) with the spine links | sign-off run top_r1 (top_route_03), after commit b0fbeaf; runs top_cts_23 (commit 586ed4c) and top_cts_24 (commit 4ee5fc8), flow estimates |
 | Top hold slack, FF, routed, extracted | at least 0 | -292.0 ps | sign-off run top_r1 |
-| Top global-route overflow | 0 | 12,095 first pass; 5,051 second pass; 1,082 with the derating halved (trial) | runs top_route_03, top_route_04 and top_route_07 |
+| Top global-route overflow | 0 | 12,095 first pass; 47 after 100 rounds in the second pass; 17 at round 55 and 23 at round 70 with the spine links, stopped with the spine links | runs top_route_03, top_route_18 and top_route_19 |
 | Top router markers, DRC, LVS shorts | 0 | 19,844; 1,094; 166 (first pass) | sign-off run top_r1 |
 | Top static IR drop | at most 2.4% | 3.10% VDD, 2.96% VSS (first pass grid) | same run |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,416 um2, 1.224 | floorplan of run top_cts_14 |
 | Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 237.5 to 241.4 ps, macro pins 489.0 to 496.3 ps, bank flops up to 519.1 ps, AXI flops 522.0 ps; spine flops up to 913.1 ps | `scripts/flat_timing.tcl` on top_r1 and bank_r3, SS func |
 | Skew through the hierarchy, port registers in | at most 100 ps | 446.5 ps | same run |
 | Flat setup and hold, SS and FF, both modes | at least 0 | setup -655.3 ps SS, -59.6 ps FF; hold -292.0 ps SS, -294.4 ps FF (func), -292.0 ps SS (shift, every register timed, script of commit 01b285f) | same runs |
-| Routing counts, every region of the top | at most 80% of the tracks | 71.9% at most | `make route-counts` on the synthesised netlists, commit cd131a8 |
+| Routing counts, every region of the top | at most 80% of the tracks | 71.9% at most (69.3% at the south mouth, bank links only) | `make route-counts` on the synthesised netlists, commit 6174e2b |
 | Hold buffers | under 8% of cell area | 0.88% bank, 0.42% top | `scripts/cell_mix.tcl` on bank_route_05 (with its swaps) and top_route_03 |
 | SLVT share of cells | at most 35% | 25.2% bank, 14.5% top | same runs |
 | Channels between partitions | at most 12 um | 11.88 um spine, 11.34 um channels | floorplan check of run top_cts_12 |
-| Coverage, lines and branches | at least 90% | 99.7% and 99.6% top, 100% bank | `signoff --only coverage`, commit 6068084; bank 100% in run bank_r8 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (both levels) | `signoff --only mutants`, commit 6068084; bank in run bank_r8 |
+| Coverage, lines and branches | at least 90% | 99.7% and 99.6% top, 100% bank | `signoff --only coverage`, commit 6068084; bank 100% in run bank_r9 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (both levels) | `signoff --only mutants`, commit 6068084; bank in run bank_r9 |
 
 ## Size
 
@@ -104,7 +115,7 @@ Icarus Verilog, Python 3 and jq; `make model` also needs Debian's rumur.
 | `make bank-sources` | the bank's IR feed points from the top's floorplan, failing when the committed list differs |
 | `make top-final`, `make top-views` | the top to GDS and its hand-off views in `build/occ_top/views` |
 | `make signoff` | every level from a clean checkout to GDS, the four-state and scan shift checks, `signoff run` at both levels, then flat timing and the cell-mix check, whatever the verdicts before them |
-| `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`) and the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`) |
+| `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`), the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`), the partition budget table against the bank's SDC (`scripts/partition_budgets.py`) and the clock insertion table against its limits (`scripts/insertion_table.py`), each with its fault case |
 
 Stages rerun when the content of their inputs changes. `build/` may be a
 link to a cache folder.
@@ -113,39 +124,47 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's global route overflows. The second pass takes the links around
-  the banks by the data flow, with feeders under M7 bands and empty channels,
-  and cut the overflow from 12,095 to 5,051 (top_route_04), and to 1,082 in
-  a trial with the router's derating halved (top_route_07, not committed).
-  What is left sits at the spine mouths and the crossing, which the router
-  fills to about 90% of its derated tracks, and in links that jog over the
-  banks beside their spine-edge pins. Every bank pin is on the spine edge,
-  so every link passes a mouth or the crossing. Moving the link pins to the
-  banks' south and north edges would leave the spine to the clock, but the
-  requirements have every partition's pins face the spine, so the reviewed
-  proposal (design review, section 2) is not adopted and needs the
-  customer's agreement (`runs/top_route.rst`, section 8). The first pass's
-  routed top, with its DRC, LVS, timing, clock and electrical misses, stands
-  until then.
+- The top's global route overflows at the spine's south mouth. About 575
+  nets crossed it against about 740 vertical tracks in the spine's routing
+  cells: the 504 result links of the south banks and 71 nets between the
+  strips. The router then climbed M7 over the bank beside the spine and
+  crossed the bank's edge to the pins, where the bank takes every
+  horizontal track. Clearing the mouth of rows and straps, and an M7
+  keep-out beside it, were tried and dropped (`runs/top_route.rst`, section
+  10). The spine links now carry the nets between the strips over the
+  banks. Their first routed run fell to 17 overflows at round 55 and stood at
+  21 to 23 until it was stopped at round 72 (top_route_19), where the
+  committed flow without them had stood at 46 to 79 from round 55 on
+  (top_route_18, 47 at the end). What is left is the same: south-bank
+  result links that climb M7 over the bank and cross its edge on M6.
 - `make signoff` from a clean checkout fails at the top's global route,
-  which now stops on overflow instead of handing a congested route to the
-  detailed router. The bank's build and sign-off and the other checks still
-  run, and the top's sign-off fails for want of a layout. It was not run end
-  to end in this pass; the bank's sign-off was run on its own (run bank_r8).
+  which stops on overflow instead of handing a congested route to the
+  detailed router. The bank's build and sign-off ran from an empty build
+  folder in this pass (bank_route_06, sign-off bank_r9); the top's sign-off
+  fails for want of a layout.
 - The routing counts (`make route-counts`) pass at 71.9% while the global
-  router does not converge: the counts take the tracks before the router's
-  derating and leave out the spine's own nets, so they are optimistic by
-  about a fifth at the mouths.
-- Setup of the second pass reads -90.7 ps at SS after the clock tree
-  (top_cts_12), on the allocator's and slot reclaim's clock-gate enables and
-  on result-port to slot-reclaim paths, which cross the spine in one cycle.
+  router does not converge: they count the bank links against the tracks
+  before the router's own losses and leave out the spine's own nets.
+- Setup after the clock tree reads -74.3 ps at SS without the spine links
+  (top_cts_23), on result-port to slot-reclaim paths and the allocator's
+  clock-gate enables, whose gates lead their flops by about 110 ps.
+  With the spine links (top_cts_24) those paths pass and the TNS falls to
+  -88.8 ps, but rst_n, an input port on the north edge whose net also
+  reaches the result ports, misses the core reset register by 87.2 ps, so
+  setup is outside the 50 ps at which detailed routing may start.
 - The top's IR drop was 3.10% against 2.4% on the first pass's grid; the
   denser M8 and M9 grid has not yet been measured on a routed top.
 - The top's level check stays open until a top is routed on the signed-off
-  bank's views.
+  bank's views (bank_r9).
 - Flat timing, insertion delay and skew through the hierarchy are the first
   pass's (top_r1 on bank_r3) and fail there. The flat script now times every
   register in shift mode (0 untimed; the copy without the fix left 25,985).
+- The clock insertion table (`doc/insertion_delay.rst`, written by
+  `scripts/insertion_table.py` from the four flat reports) has not been
+  generated, because no second-pass top is routed, so `make
+  insertion-table` fails. The partition budget table's measured columns
+  come from the first pass's mismatched pair (top_r1 with bank_r8); its
+  budgets match the bank's SDC (`make partition-budgets` passes on bank_r9).
 - Top mutant 23 (`occ_alloc.sv`, a bit of a 3-bit count compared with 3) is
   logically equivalent, but the tool's proof did not finish, so it stands as
   a survivor.
