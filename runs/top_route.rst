@@ -431,8 +431,8 @@ falling, so the limit was raised to 100.
 The build folder was lost with its machine, so every result was built
 again by make from the committed flow. The bank repeated bank_route_05
 exactly (bank_route_06, sign-off bank_r9, runs/bank_route.rst section 6).
-While the bank was routed, three trials placed the top on early views of
-the bank, to read the south mouth sooner. A view written from the placed
+While the bank was routed, trials placed the top on early views of the
+bank, to read the south mouth sooner. A view written from the placed
 bank (top_cts_18) gave the boundary paths nonsense timing (-830.0 ps at SS
 after the tree, on scan_out[8]) and 8,084 overflows at round 10, so it was
 stopped. Views written from the bank's global route, with global-route
@@ -482,7 +482,8 @@ was, and the slot reclaim's repeaters lost their sites at the mouth: the
 tree read -165.1 ps at SS. The option was taken out of the flow again.
 
 The M7 keep-out (top_route_16, in an uncommitted copy of route_setup.tcl)
-made the overflow three times worse at the same rounds, with 315 of it on
+made the overflow two to two and a half times worse at the same rounds
+(1,082 at round 10 and 1,142 at round 15), with 315 of it on
 the spine's own vertical tracks between 15 and 30 um. So the spine there
 is really short of vertical tracks, and the climb over the bank was the
 router's only relief. The reports of top_cts_19 put about 575 nets across
@@ -529,8 +530,8 @@ free-map gate enables end at +0.6 and +1.7 ps. Two endpoints fail::
 
 The first is rst_n, an input port on the north edge with 450 ps of its
 cycle outside, whose net also reaches the result ports' readies in the
-south strip. Repair hung the core reset register behind the long branch
-(186.8 and 121.4 ps on two wire buffers). The spine links leave port nets
+south strip. Its path to the core reset register runs through two long
+wires (186.8 and 121.4 ps at two wire buffers). The spine links leave port nets
 to the flow, so this net crosses the spine as before.
 
 Its global route (top_route_19) fell faster than any run before it, then
@@ -545,7 +546,7 @@ stood near 20. It was stopped at round 72 for the end of this pass::
 What is left is again the south banks' result links that climb M7 over
 the bank beside the spine and cross its edge. The detailed route, the
 sign-off of the top and the flat run were not reached in this pass. Two
-changes follow from these runs: rst_n and the scan nets between the strips
-can take the same way over the banks as the spine links, and the south
+changes follow from these runs: rst_n and the other nets left between the
+strips can take the same way over the banks as the spine links, and the south
 banks' own links need more vertical tracks at the mouth than the spine's
 740 less the rest of its traffic.
