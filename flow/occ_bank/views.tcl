@@ -31,6 +31,102 @@ read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# ----------------------------------------------------------------------------
+# Pin access at the spine edge
+# ----------------------------------------------------------------------------
+
+# The bloated abstract covers M5 and M6 up to the pin edge, where the top's
+# router lands pin vias and their M6 pads inside the obstruction. Those
+# layers are opened for pin_access_depth along the pin edge, which the
+# bank's own metal on them must keep clear, or the stage fails.
+set pin_access_layers {M5 M6}
+set pin_access_depth  0.36
+
+proc open_pin_edge {lef_file} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set edge  [expr {[[$block getDieArea] xMax] / double($units)}]
+  set limit [expr {$edge - $::pin_access_depth}]
+
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMax] / double($units) != $edge} {
+          utl::error FLW 881 "pin [$bterm getName] is not on the east edge"
+        }
+      }
+    }
+  }
+
+  # Real shapes of the access layers, from an abstract without bloating
+  set detail [file rootname $lef_file]_detail.lef
+  write_abstract_lef -bloat_factor 0 $detail
+  set reach [dict create]
+  set layer ""
+  set stream [open $detail]
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$layer in $::pin_access_layers} {
+          set x [lindex $words 3]
+          if {![dict exists $reach $layer] || $x > [dict get $reach $layer]} {
+            dict set reach $layer $x
+          }
+        }
+      }
+    }
+  }
+  close $stream
+  file delete $detail
+
+  foreach layer $::pin_access_layers {
+    if {![dict exists $reach $layer]} {
+      utl::error FLW 882 "no obstruction on $layer in the detailed abstract"
+    }
+    set x [dict get $reach $layer]
+    if {$x > $limit} {
+      utl::error FLW 883 "bank metal on $layer reaches $x um, past the pin access edge at $limit um"
+    }
+    utl::info FLW 884 "$layer open from $limit um to $edge um, bank metal ends at $x um"
+  }
+
+  # Trim the access layers' obstruction
+  set stream [open $lef_file]
+  set text [split [read $stream] "\n"]
+  close $stream
+  set layer ""
+  set in_obs 0
+  set trimmed 0
+  set lines {}
+  foreach line $text {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS   { set in_obs 1 }
+      END   { set in_obs 0 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$in_obs && $layer in $::pin_access_layers} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          if {$x2 > $limit} {
+            set line [format "     RECT  %s %s %.3f %s ;" $x1 $y1 $limit $y2]
+            incr trimmed
+          }
+        }
+      }
+    }
+    lappend lines $line
+  }
+  if {$trimmed != [llength $::pin_access_layers]} {
+    utl::error FLW 885 "trimmed $trimmed obstruction rectangles, expected [llength $::pin_access_layers]"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream [join $lines "\n"]
+  close $stream
+}
+
 set views [file join [file dirname $::env(RESULTS_DIR)] views]
 file mkdir $views
 write_timing_model -library_name occ_bank_$corner -cell_name occ_bank $views/occ_bank_$corner.lib
@@ -41,5 +137,6 @@ file copy -force $spef $views/occ_bank_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/occ_bank.lef
+  open_pin_edge $views/occ_bank.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/occ_bank.v
 }
