@@ -105,7 +105,20 @@ puts [format "hold: %d delay cells, %d endpoints still negative, hold %.1f ps" \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $::env(REPORTS_DIR)/4_2_hold.rpt
 
-if {[llength $left] > 0} {
-  utl::error FLW 876 "hold: [llength $left] endpoints still negative at FF"
+# An endpoint whose setup slack at SS allows no more delay cells keeps its
+# miss for the routed database's swaps (eco.tcl). Any other miss means the
+# pads did not work, and the stage stops.
+set bounded 0
+foreach name $left {
+  if {[dict exists $counts $name] && [dict get $counts $name] >= [dict get $limits $name]} {
+    incr bounded
+  }
+}
+if {$bounded < [llength $left]} {
+  utl::error FLW 876 "hold: [expr {[llength $left] - $bounded}] endpoints still negative at FF within their setup bound"
+}
+if {$bounded > 0} {
+  utl::warn FLW 877 [format "hold: %d endpoints still negative at FF at their setup bound, worst %.1f ps" \
+    $bounded [slack min]]
 }
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
