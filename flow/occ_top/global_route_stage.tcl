@@ -30,6 +30,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # does not (-33.6 against -8.7 ps after the tree of run top_cts_27), and on
 # the routed wires it had put in four buffers for 762 endpoints after 30
 # minutes (run top_route_20, stopped).
+
+# The delay cells of hold repair are kept out of it. Without this the setup
+# repair swapped 43 of them on the result-port inputs for fast buffers,
+# which left hold at -40.5 ps at FF (run top_route_41, stopped).
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend hold_cells $inst
+  }
+}
+puts "grt: [llength $hold_cells] hold cells kept out of the repair"
+
 foreach {repair report} {
   repair_design_helper        congestion_post_repair_design.rpt
   {repair_timing_helper -setup} congestion_post_repair_timing.rpt
@@ -39,6 +52,10 @@ foreach {repair report} {
   log_cmd detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
   log_cmd estimate_parasitics -global_routing
+}
+
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide
