@@ -264,9 +264,19 @@ DR-32  the gated branch of result port 3's       serious   the hold pass at FF a
        SS to FF, so the registers are clocked              wires were tried and dropped, since     yet on a detailed route
        53 ps after the mean at FF and miss                 they raised the latency to 594 ps
        hold by 12 ps on 80 inputs.
-DR-33  the bank's abstract covers M1 to M6 up    serious   none yet; the obstruction or the top's  open; top_route_37's detailed
-       to its pin edge, and most of the last               access to the bank's M4 pins must       route
-       violations of the detailed route are                change
-       shorts of M4 to M6 wires with it at the
-       spine edges.
+DR-33  the bank's abstract covers M1 to M6 up    serious   the abstract leaves M5 and M6 open for  partly; trial top_route_40 (60
+       to its pin edge, and most of the last               0.36 um at the pin edge, where the      violations after 6 rounds against
+       violations of the detailed route are                bank has no metal on them; the views    240 after 5) and top_route_42 (14
+       shorts of M4 to M6 wires with it at the             stage fails if bank metal reaches the   after 30 rounds); M6 pads still
+       spine edges.                                        strip                                   cross the new edge in 4 places
+DR-34  the setup repair on the global route      serious   the delay cells of hold repair are      top_route_42: hold at FF alone
+       swapped 43 delay cells on result-port               kept out of that repair                 -7.0 ps on one endpoint with
+       inputs for fast buffers, so hold at FF                                                      placement parasitics
+       fell to -40.5 ps (run top_route_41).
+DR-35  the tree's leaves are balanced on         serious   none yet; the balance must be judged    open; top_route_42
+       placement parasitics, and on the                    on routed or globally routed clock
+       global route the spine flops spread                 wires
+       over 100.1 ps at SS against 30.9 ps
+       after the tree, with 325 hold misses at
+       FF down to -60.1 ps (run top_route_42).
 =====  ========================================  ========  ======================================  ==================================

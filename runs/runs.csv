@@ -92,3 +92,7 @@ top_route_38,occ_top,global route,after 5baf194,0.2,0,5.2,0,,5547.6,trial: top_c
 bank_route_08,occ_bank,sign-off,0b6f8dd,52.5,0,6.0,0,0,3940.3,rebuilt by make from an empty build folder; repeats bank_route_07; sign-off bank_r14 SIGNOFF PASS (29 passed)
 top_cts_34,occ_top,clock tree,872445b,-0.7,-0.7,5.1,,,,make in a second build folder from top_cts_31's placement; the hold pass of the committed flow repeats top_cts_33 exactly (152 delay cells; hold at FF alone +5.1 ps)
 top_route_39,occ_top,global route,872445b,0.2,0,5.2,0,,5547.6,top_cts_34 database; repeats top_route_38 exactly (clean after 82 rounds, setup +0.2 ps at SS after repair); detailed route not started
+top_route_40,occ_top,detailed route,after df5b2f2,,,,0,60,,trial: top_route_39's global route read again as DEF with the abstract open on M5 and M6 at the pin edge; 21651 violations after round 0 and 60 after round 6 (top_route_37: 240 after round 5); stopped to free the cores
+top_cts_35,occ_top,clock tree,39d8900,0.9,0,-5.7,,,,placed again on the new abstract; the hold pass at FF alone put 317 delay cells on 185 endpoints and left -5.7 ps on result port 3's valid capture at its setup bound (one corner a session with placement parasitics)
+top_route_41,occ_top,global route,39d8900,,,-40.5,0,,,clean after 18 rounds; the setup repair swapped 43 HB4xp67 hold cells on result-port inputs for BUFx4 SLVT and hold at FF alone fell to -40.5 ps; detailed route stopped after a few minutes
+top_route_43,occ_top,global route,after 28e583a,-36.0,-36.9,,0,,5570.6,trial: global route of top_cts_35 with the clock nets on M6 and M7; spine spread at SS 94.9 ps against 100.1 ps on M4 to M7; not adopted
