@@ -615,13 +615,14 @@ on the way. The partitions route M1 to M6 with their power pins on M6. The top
 routes signals up to M7 and carries power on M8 and M9, fed at points that
 stand for the chip's bumps.
 
-The bank's abstract blocks M1 to M6 over its whole outline, except M5 and M6
-within 0.36 um of the pin edge. The top's router lands its vias onto the M4
-pins there, with their M5 and M6 pads. With the whole edge blocked those pads
-overlapped the obstruction, and detailed routing could not remove the shorts
-(run top_route_37). The bank's own M5 wiring ends 0.46 um inside the edge and
-its M6 straps 1.08 um inside, and the views stage fails if either reaches the
-open strip.
+The bank's abstract blocks M1 to M6 over its whole outline, except a strip
+along the pin edge on M2, M5 and M6. On each of those layers the strip starts
+0.1 um beyond the bank's last shape, so it is 0.09 um wide on M2, 0.36 um on
+M5 and 0.98 um on M6 (bank_route_08). The top's router lands its vias onto
+the M4 pins there, with their M5 and M6 pads. With the whole edge blocked
+those pads overlapped the obstruction, and detailed routing could not remove
+the shorts (run top_route_37). The views stage fails if a strip would be
+narrower than 0.08 um.
 
 A bank has 252 result-link pins (four ports of 61 data bits, valid and
 credit) and 189 release, init and error pins. If every link entered the spine

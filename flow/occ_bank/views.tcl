@@ -35,18 +35,19 @@ read_spef $spef
 # Pin access at the spine edge
 # ----------------------------------------------------------------------------
 
-# The bloated abstract covers M5 and M6 up to the pin edge, where the top's
-# router lands pin vias and their M6 pads inside the obstruction. Those
-# layers are opened for pin_access_depth along the pin edge, which the
-# bank's own metal on them must keep clear, or the stage fails.
-set pin_access_layers {M5 M6}
-set pin_access_depth  0.36
+# The bloated abstract covers every layer up to the pin edge, where the
+# top's router lands pin vias and their M6 pads inside the obstruction, and
+# where its M2 wires meet it. M2, M5 and M6 are therefore opened along the
+# pin edge from pin_access_clearance beyond the last bank shape on each, and
+# the stage fails if that leaves less than pin_access_minimum open.
+set pin_access_layers    {M2 M5 M6}
+set pin_access_clearance 0.10
+set pin_access_minimum   0.08
 
 proc open_pin_edge {lef_file} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set edge  [expr {[[$block getDieArea] xMax] / double($units)}]
-  set limit [expr {$edge - $::pin_access_depth}]
 
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
@@ -82,15 +83,18 @@ proc open_pin_edge {lef_file} {
   close $stream
   file delete $detail
 
+  set limits [dict create]
   foreach layer $::pin_access_layers {
     if {![dict exists $reach $layer]} {
       utl::error FLW 882 "no obstruction on $layer in the detailed abstract"
     }
     set x [dict get $reach $layer]
-    if {$x > $limit} {
-      utl::error FLW 883 "bank metal on $layer reaches $x um, past the pin access edge at $limit um"
+    set limit [expr {$x + $::pin_access_clearance}]
+    if {$edge - $limit < $::pin_access_minimum} {
+      utl::error FLW 883 "bank metal on $layer reaches $x um, leaving under $::pin_access_minimum um open at the pin edge"
     }
-    utl::info FLW 884 "$layer open from $limit um to $edge um, bank metal ends at $x um"
+    dict set limits $layer $limit
+    utl::info FLW 884 [format "%s open from %.3f um to %.3f um, bank metal ends at %s um" $layer $limit $edge $x]
   }
 
   # Trim the access layers' obstruction
@@ -110,8 +114,8 @@ proc open_pin_edge {lef_file} {
       RECT {
         if {$in_obs && $layer in $::pin_access_layers} {
           lassign [lrange $words 1 4] x1 y1 x2 y2
-          if {$x2 > $limit} {
-            set line [format "     RECT  %s %s %.3f %s ;" $x1 $y1 $limit $y2]
+          if {$x2 > [dict get $limits $layer]} {
+            set line [format "     RECT  %s %s %.3f %s ;" $x1 $y1 [dict get $limits $layer] $y2]
             incr trimmed
           }
         }
