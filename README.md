@@ -28,7 +28,8 @@ ends `SIGNOFF PASS occ_bank: 29 passed` on run bank_route_08, the bank
 built by make from an empty build folder at commit 0b6f8dd on the
 partition of 95.040 x 92.880 um, with its hold round of two Vt swaps and
 its IR drop fed where the top's M7 straps cross it (sign-off run bank_r14,
-`runs/bank_route.rst`, section 7.1).
+`runs/bank_route.rst`, section 7.1). The same layout passed again at commit
+28e583a (sign-off run bank_r15), since no change since touches it.
 The design as a whole is **not signed off**. The top's only routed and
 signed-off database is still that of the first pass (top_route_03, sign-off
 top_r1), which failed routing, DRC, LVS, timing, clocks, electrical, IR
@@ -38,28 +39,32 @@ The second pass routes the links around the banks, on the views of the
 signed-off bank. Banks 2 and 3 share the crossbar's data register of each
 result port, so the south mouth carries 268 link nets instead of 512
 (design review DR-27), and the power grid keeps its M7 straps out of the
-link bands. Its first detailed route (top_route_36, from the clean global
-route of top_route_33) stalled at 552 violations after 15 rounds, nine in
-ten of them at the spine's north mouth, where global placement had piled
-the release logic onto the north banks' release pins and legalization
-spilled 250 cells into the spine beside them. The spine there and a band
-of the strip over the mouth now have no rows (`runs/top_route.rst`,
-section 13). On that floorplan the global route ends **without overflow**
-after 24 rounds instead of 74, with setup at 0.0 ps at SS after repair
-(run top_route_37, commit 0b6f8dd), and its detailed route fell from 21,647
-violations after the first round to 492 after the fourth and 29 after the
-54th, when this pass closed with the route still running. The rest are mostly shorts of M4 to M6 wires with the bank's
-obstruction at the spine edges, where the bank's abstract covers every
-layer up to its pins.
+link bands. The spine beside the north banks' release pins and a band of
+the strip over the north mouth have no rows, because global placement
+piled the release logic there (DR-31). The bank's abstract blocked every
+layer up to its pin edge, although its M6 straps end 1.08 um inside it and
+its last M5 wire 0.46 um inside, and the detailed route left shorts of pin
+vias and their M6 pads with that obstruction (DR-33). With M5 and M6 open
+for 0.36 um at the pin edge, the global route ends **without overflow**
+after 18 rounds and the detailed route falls from 21,555 violations after
+the first round to 120 after the fifth and 13 after the 45th, against 240
+and 46 before (run top_route_42, commit 28e583a, `runs/top_route.rst`,
+section 14). The last ones are M6 pads across the new edge, M2 wires at
+the east banks' edge and the south-east corner of bank 2, where the shared
+data nets of the south mouth pass it. The abstract now opens M2, M5 and M6
+from 0.1 um beyond the bank's last shape on each (commit a3be1d6), which
+has not been routed yet. The detailed route of top_route_42 was still
+running when this pass closed, so no second-pass top has a GDS or a
+sign-off run yet.
 
-That database misses hold at FF by up to 11.9 ps on the capture inputs of
-result port 3, whose gated clock branch runs on long unbuffered wires that
-scale less than cells from SS to FF. The tree's hold pass at FF now pads
-every endpoint within its setup slack at SS (commit 872445b), which gave
-+5.2 ps of hold at FF and +2.2 ps of setup at SS on a global route
-without overflow after 82 rounds (runs top_cts_34 and top_route_39, section
-13.6), but its detailed route has not been started. No
-second-pass top has a GDS or a sign-off run yet.
+The setup repair on the global route had swapped 43 of the tree's hold
+cells for fast buffers (DR-34); those cells are now fixed during it. The
+tree's leaves are balanced on placement parasitics, and on the global
+route the spine flops spread over 100.1 ps at SS against 30.9 ps after
+the tree. Read with the global route's parasitics, one corner a session,
+325 endpoints then miss hold at FF (worst -60.1 ps) and 10 at SS (worst
+-71.3 ps). Setting the balance on routed clock wires is the next step
+(DR-35).
 
 The RTL was frozen at commit fcac8f3 (result-queue depth 13). The one
 change since is the crossbar's shared data register of the south banks
@@ -85,17 +90,17 @@ design yet.
 | Result-to-release latency, uncontended | at most 16 cycles | 8 | same run |
 | One bank alone, releases per cycle | 1 | 1.000 | same run |
 | Random spread traffic (reported, no limit) | | 3.547 | same run |
-| Bank setup slack, SS, routed, extracted | at least 0 | +52.5 ps | sign-off run bank_r14 (bank_route_08), commit 0b6f8dd |
+| Bank setup slack, SS, routed, extracted | at least 0 | +52.5 ps | sign-off run bank_r14 (bank_route_08), commit 0b6f8dd; the same figures in bank_r15 at commit 28e583a |
 | Bank hold slack, FF, routed, extracted | at least 0 | +6.0 ps | same run |
 | Bank clock latency, SS, with the SDC's driver | 250 ps planned | 284.2 ps | same run |
 | Bank clock skew, SS | | 51.6 ps | same run |
 | Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.531% VDD, 0.476% VSS | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,827 um2 | same run |
-| Top setup slack, SS, routed, extracted | at least 0 | -340.2 ps (1,599 endpoints) first pass; second pass not finished: 0.0 ps after repair on the global route | sign-off run top_r1 (top_route_03), after commit b0fbeaf; run top_route_37 (commit 0b6f8dd), flow estimate |
-| Top hold slack, FF, routed, extracted | at least 0 | -292.0 ps first pass; second pass not finished: -11.9 ps on the global route (result port 3), +5.2 ps with the hold pass bounded by setup | sign-off run top_r1; runs top_route_37 (commit 0b6f8dd) and top_route_39 (commit 872445b), one corner a session, placement parasitics |
-| Top global-route overflow | 0 | 0 after 24 rounds (after 74 without the mouth cut; 12,095 in the first pass) | run top_route_37, commit 0b6f8dd; runs top_route_33 and top_route_03 |
-| Top router markers, DRC, LVS shorts | 0 | 19,844; 1,094; 166 (first pass); second pass 29 router violations after 54 rounds (route unfinished), DRC and LVS not run | sign-off run top_r1; run top_route_37 (detailed route) |
+| Top setup slack, SS, routed, extracted | at least 0 | -340.2 ps (1,599 endpoints) first pass; second pass not finished: -25.9 ps after repair on the global route | sign-off run top_r1 (top_route_03), after commit b0fbeaf; run top_route_42 (commit 28e583a), flow estimate with both corners |
+| Top hold slack, FF, routed, extracted | at least 0 | -292.0 ps first pass; second pass not finished: on the global route -7.0 ps with placement parasitics, -60.1 ps (325 endpoints) with the global route's | sign-off run top_r1; run top_route_42 (commit 28e583a), one corner a session |
+| Top global-route overflow | 0 | 0 after 18 rounds (24 on the fully blocked abstract, 74 without the mouth cut; 12,095 in the first pass) | run top_route_42, commit 28e583a; runs top_route_37, top_route_33 and top_route_03 |
+| Top router markers, DRC, LVS shorts | 0 | 19,844; 1,094; 166 (first pass); second pass 13 router violations after 45 rounds (route unfinished), DRC and LVS not run | sign-off run top_r1; run top_route_42 (detailed route) |
 | Top static IR drop | at most 2.4% | 3.10% VDD, 2.96% VSS (first pass grid) | same run |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,310 um2, 1.231 | floorplan of run top_cts_28 |
 | Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 237.5 to 241.4 ps, macro pins 489.0 to 496.3 ps, bank flops up to 519.1 ps, AXI flops 522.0 ps; spine flops up to 913.1 ps | `scripts/flat_timing.tcl` on top_r1 and bank_r3, SS func |
@@ -144,12 +149,18 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's detailed route (top_route_37) had not ended when this pass
-  closed, at 29 violations after 54 rounds, most of them shorts with the
-  bank's obstruction at the spine edges. The ECO stage, GDS, the top's
-  sign-off, flat timing and the insertion table have not run on a
-  second-pass top. The committed flow's hold pass at FF has run to global
-  route only (top_route_39).
+- The top's detailed route (top_route_42) had not ended when this pass
+  closed, at 13 violations after 45 rounds: M6 pads across the abstract's
+  open edge, M2 wires at the east banks' edge and the south-east corner of
+  bank 2 (DR-33). The abstract that opens each layer to where the bank's
+  metal ends (commit a3be1d6) has not been routed. The ECO stage, GDS, the
+  top's sign-off, flat timing and the insertion table have not run on a
+  second-pass top.
+- The top's clock tree is balanced on placement parasitics, and on the
+  global route its spine flops spread over 100.1 ps at SS; with the global
+  route's parasitics 325 endpoints miss hold at FF, worst -60.1 ps
+  (top_route_42, DR-35). The tree's hold pass leaves -5.7 ps at FF on result
+  port 3's valid capture, whose setup slack allows no more delay cells.
 - `make signoff` from a clean checkout has not been run through the top's
   detailed route. The bank's build and sign-off ran from an empty build
   folder in this pass (bank_route_08, sign-off bank_r14).
@@ -167,7 +178,7 @@ Each miss stands in `signoff/pending` with its figure. In short:
   denser M8 and M9 grid, now without M7 straps in the link bands, has not
   yet been measured on a routed top.
 - The top's level check stays open until a top is routed on the signed-off
-  bank's views (bank_r14).
+  bank's views (bank_r14, bank_r15).
 - Flat timing, insertion delay and skew through the hierarchy are the first
   pass's (top_r1 on bank_r3) and fail there. The flat script now times every
   register in shift mode (0 untimed; the copy without the fix left 25,985).
