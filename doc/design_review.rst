@@ -268,7 +268,9 @@ DR-33  the bank's abstract covers M1 to M6 up    serious   the abstract leaves M
        to its pin edge, and most of the last               0.36 um at the pin edge, where the      violations after 6 rounds against
        violations of the detailed route are                bank has no metal on them; the views    240 after 5) and top_route_42 (14
        shorts of M4 to M6 wires with it at the             stage fails if bank metal reaches the   after 30 rounds); M6 pads still
-       spine edges.                                        strip                                   cross the new edge in 4 places
+       spine edges.                                        strip; then each layer from 0.1 um      cross the new edge in 4 places;
+                                                           beyond the bank's last shape (M2, M5,   the per-layer abstract not yet
+                                                           M6)                                     routed
 DR-34  the setup repair on the global route      serious   the delay cells of hold repair are      top_route_42: hold at FF alone
        swapped 43 delay cells on result-port               kept out of that repair                 -7.0 ps on one endpoint with
        inputs for fast buffers, so hold at FF                                                      placement parasitics

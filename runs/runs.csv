@@ -96,5 +96,5 @@ top_route_40,occ_top,detailed route,after df5b2f2,,,,0,60,,trial: top_route_39's
 top_cts_35,occ_top,clock tree,39d8900,0.9,0,-5.7,,,,placed again on the new abstract; the hold pass at FF alone put 317 delay cells on 185 endpoints and left -5.7 ps on result port 3's valid capture at its setup bound (one corner a session with placement parasitics)
 top_route_41,occ_top,global route,39d8900,,,-40.5,0,,,clean after 18 rounds; the setup repair swapped 43 HB4xp67 hold cells on result-port inputs for BUFx4 SLVT and hold at FF alone fell to -40.5 ps; detailed route stopped after a few minutes
 top_route_43,occ_top,global route,after 28e583a,-36.0,-36.9,,0,,5570.6,trial: global route of top_cts_35 with the clock nets on M6 and M7; spine spread at SS 94.9 ps against 100.1 ps on M4 to M7; not adopted
-top_route_42,occ_top,detailed route,28e583a,-25.9,-27.1,-7.0,0,13,5571.3,top_cts_35 with the hold cells fixed during the setup repair; global route clean after 18 rounds; one corner a session hold -7.0 ps at FF with placement parasitics and -60.1 ps on 325 endpoints with the global route's (spine spread 100.1 ps at SS against 30.9 ps after the tree); detailed route 21555 after round 0, 120 after 5, 41 after 10, 14 after 30, 13 after 45; unfinished at the end of the session
+top_route_42,occ_top,detailed route,28e583a,-25.9,-27.1,-7.0,0,11,5571.3,top_cts_35 with the hold cells fixed during the setup repair; global route clean after 18 rounds; one corner a session hold -7.0 ps at FF with placement parasitics and -60.1 ps on 325 endpoints with the global route's (spine spread 100.1 ps at SS against 30.9 ps after the tree); detailed route 21555 after round 0, 120 after 5, 41 after 10, 14 after 30, 13 after 45, 11 after 50; stopped in round 51 to free the cores for the pass on the abstract opened per layer
 bank_r15,occ_bank,sign-off,28e583a,52.5,0,6.0,0,0,3940.3,sign-off run of bank_route_08's layout at the later commit: SIGNOFF PASS (29 passed) with the figures of bank_r14

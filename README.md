@@ -47,15 +47,16 @@ its last M5 wire 0.46 um inside, and the detailed route left shorts of pin
 vias and their M6 pads with that obstruction (DR-33). With M5 and M6 open
 for 0.36 um at the pin edge, the global route ends **without overflow**
 after 18 rounds and the detailed route falls from 21,555 violations after
-the first round to 120 after the fifth and 13 after the 45th, against 240
-and 46 before (run top_route_42, commit 28e583a, `runs/top_route.rst`,
+the first round to 120 after the fifth and 11 after the 50th, against 240
+and 38 before (run top_route_42, commit 28e583a, `runs/top_route.rst`,
 section 14). The last ones are M6 pads across the new edge, M2 wires at
 the east banks' edge and the south-east corner of bank 2, where the shared
 data nets of the south mouth pass it. The abstract now opens M2, M5 and M6
 from 0.1 um beyond the bank's last shape on each (commit a3be1d6), which
-has not been routed yet. The detailed route of top_route_42 was still
-running when this pass closed, so no second-pass top has a GDS or a
-sign-off run yet.
+has not been routed yet. The detailed route of top_route_42 was stopped
+in its 51st round, when each round took 8 to 20 minutes, to start the
+pass on that abstract, so no second-pass top has a GDS or a sign-off run
+yet.
 
 The setup repair on the global route had swapped 43 of the tree's hold
 cells for fast buffers (DR-34); those cells are now fixed during it. The
@@ -100,7 +101,7 @@ design yet.
 | Top setup slack, SS, routed, extracted | at least 0 | -340.2 ps (1,599 endpoints) first pass; second pass not finished: -25.9 ps after repair on the global route | sign-off run top_r1 (top_route_03), after commit b0fbeaf; run top_route_42 (commit 28e583a), flow estimate with both corners |
 | Top hold slack, FF, routed, extracted | at least 0 | -292.0 ps first pass; second pass not finished: on the global route -7.0 ps with placement parasitics, -60.1 ps (325 endpoints) with the global route's | sign-off run top_r1; run top_route_42 (commit 28e583a), one corner a session |
 | Top global-route overflow | 0 | 0 after 18 rounds (24 on the fully blocked abstract, 74 without the mouth cut; 12,095 in the first pass) | run top_route_42, commit 28e583a; runs top_route_37, top_route_33 and top_route_03 |
-| Top router markers, DRC, LVS shorts | 0 | 19,844; 1,094; 166 (first pass); second pass 13 router violations after 45 rounds (route unfinished), DRC and LVS not run | sign-off run top_r1; run top_route_42 (detailed route) |
+| Top router markers, DRC, LVS shorts | 0 | 19,844; 1,094; 166 (first pass); second pass 11 router violations after 50 rounds (route stopped), DRC and LVS not run | sign-off run top_r1; run top_route_42 (detailed route) |
 | Top static IR drop | at most 2.4% | 3.10% VDD, 2.96% VSS (first pass grid) | same run |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,310 um2, 1.231 | floorplan of run top_cts_28 |
 | Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 237.5 to 241.4 ps, macro pins 489.0 to 496.3 ps, bank flops up to 519.1 ps, AXI flops 522.0 ps; spine flops up to 913.1 ps | `scripts/flat_timing.tcl` on top_r1 and bank_r3, SS func |
@@ -149,8 +150,8 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's detailed route (top_route_42) had not ended when this pass
-  closed, at 13 violations after 45 rounds: M6 pads across the abstract's
+- The top's detailed route (top_route_42) was stopped at 11 violations
+  after 50 rounds: M6 pads across the abstract's
   open edge, M2 wires at the east banks' edge and the south-east corner of
   bank 2 (DR-33). The abstract that opens each layer to where the bank's
   metal ends (commit a3be1d6) has not been routed. The ECO stage, GDS, the
