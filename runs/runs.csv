@@ -98,3 +98,5 @@ top_route_41,occ_top,global route,39d8900,,,-40.5,0,,,clean after 18 rounds; the
 top_route_43,occ_top,global route,after 28e583a,-36.0,-36.9,,0,,5570.6,trial: global route of top_cts_35 with the clock nets on M6 and M7; spine spread at SS 94.9 ps against 100.1 ps on M4 to M7; not adopted
 top_route_42,occ_top,detailed route,28e583a,-25.9,-27.1,-7.0,0,11,5571.3,top_cts_35 with the hold cells fixed during the setup repair; global route clean after 18 rounds; one corner a session hold -7.0 ps at FF with placement parasitics and -60.1 ps on 325 endpoints with the global route's (spine spread 100.1 ps at SS against 30.9 ps after the tree); detailed route 21555 after round 0, 120 after 5, 41 after 10, 14 after 30, 13 after 45, 11 after 50; stopped in round 51 to free the cores for the pass on the abstract opened per layer
 bank_r15,occ_bank,sign-off,28e583a,52.5,0,6.0,0,0,3940.3,sign-off run of bank_route_08's layout at the later commit: SIGNOFF PASS (29 passed) with the figures of bank_r14
+top_cts_36,occ_top,clock tree,e367dab,-3.6,-9.4,4.9,,,,placed again on the abstract opened per layer (M2 0.09 um, M5 0.36 um, M6 0.98 um); the hold pass at FF alone put 11 delay cells and left hold at +4.9 ps (placement parasitics); spine spread 26.2 ps at SS
+top_route_44,occ_top,global route,e367dab,0.6,0,,0,,5555.1,top_cts_36 database; clean after 19 rounds; setup +0.6 ps at SS after repair (both corners); spine spread at SS 82.9 ps against 26.2 ps after the tree (DR-35); detailed route started and still running when the session closed

@@ -14,7 +14,7 @@ four copies of the hardened bank partition (`occ_bank`), each with three
 
 The routed bank (left, run bank_route_07; macros mirrored in two columns on
 the west edge, pins on the spine edge in the east) and the placed top
-(right, run top_cts_31; banks 0 and 2 R0, banks 1 and 3 MY about the spine,
+(right, run top_cts_36 on the abstract opened per layer; banks 0 and 2 R0, banks 1 and 3 MY about the spine,
 the top's logic in the north and south strips, the link feeders in rows
 under their M7 bands, the senders and receivers of the spine links beside
 the spine, empty channels, and no rows beside the north banks' release
@@ -55,8 +55,10 @@ data nets of the south mouth pass it. The abstract now opens M2, M5 and M6
 from 0.1 um beyond the bank's last shape on each (commit a3be1d6), which
 has not been routed yet. The detailed route of top_route_42 was stopped
 in its 51st round, when each round took 8 to 20 minutes, to start the
-pass on that abstract, so no second-pass top has a GDS or a sign-off run
-yet.
+pass on that abstract. That pass routed globally without overflow after 19
+rounds with setup at +0.6 ps at SS (top_cts_36, top_route_44, section
+14.7), and its detailed route was still running when this pass closed, so
+no second-pass top has a GDS or a sign-off run yet.
 
 The setup repair on the global route had swapped 43 of the tree's hold
 cells for fast buffers (DR-34); those cells are now fixed during it. The
