@@ -275,8 +275,8 @@ DR-34  the setup repair on the global route      serious   the delay cells of ho
        swapped 43 delay cells on result-port               kept out of that repair                 -7.0 ps on one endpoint with
        inputs for fast buffers, so hold at FF                                                      placement parasitics
        fell to -40.5 ps (run top_route_41).
-DR-35  the tree's leaves are balanced on         serious   none yet; the balance must be judged    open; top_route_42
-       placement parasitics, and on the                    on routed or globally routed clock
+DR-35  the tree's leaves are balanced on         serious   none yet; the balance must be judged    open; top_route_42 and
+       placement parasitics, and on the                    on routed or globally routed clock      top_route_44 (26.2 to 82.9 ps)
        global route the spine flops spread                 wires
        over 100.1 ps at SS against 30.9 ps
        after the tree, with 325 hold misses at
