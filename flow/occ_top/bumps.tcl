@@ -17,6 +17,15 @@ set die   [$block getDieArea]
 # M7 tracks. The spine rows hold only repeaters and taps, so between the
 # strips their rails are fed by the M5 straps, which reach the strips and
 # the channels' M6 straps at the crossing. The pair stays in the strips.
+#
+# The north half of the spine also holds the clock tree's trunk and delay
+# buffers, whose rails the M5 straps alone fed over 93 um: sign-off top_r6
+# read 2.93% of VDD and 3.00% of VSS drop there (y = 140 to 180 um), against
+# at most 1.52% in the south half. The pair is therefore kept in the north
+# half from SPINE_PAIR_GAP above the crossing to SPINE_PAIR_GAP below the
+# north mouth. A probe of the first global route on the tree of run
+# top_route_57 used at most 109 of the spine's 185 M7 tracks there (y = 145
+# um), and the pair takes 26.
 source [file join [file dirname [info script]] frame.tcl]
 set frame [bank_frame]
 dict with frame {}
@@ -76,8 +85,46 @@ proc cut_straps {layer_name left right low high} {
   return $cut
 }
 
-set straps_cut [cut_straps M7 $spine_low $spine_high $south_edge $north_edge]
-puts "Spine: $straps_cut M7 straps cut between the strips"
+# Moves an end of the kept pair past any via to M7 that it would split, so
+# that cut_straps removes that via whole with the cut part.
+proc clear_of_vias {left right y side} {
+  set block [ord::get_db_block]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] || [$wire xMax] <= $left || [$wire xMin] >= $right
+              || [$wire yMin] >= $y || [$wire yMax] <= $y} {
+            continue
+          }
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+          set y [expr {$side eq "above" ? [$wire yMax] : [$wire yMin]}]
+          set moved 1
+        }
+      }
+    }
+  }
+  return $y
+}
+
+set pair_gap  [expr {round($::env(SPINE_PAIR_GAP) * $dbu)}]
+set pair_low  [clear_of_vias $spine_low $spine_high [expr {$channel_high + $pair_gap}] above]
+set pair_high [clear_of_vias $spine_low $spine_high [expr {$north_edge - $pair_gap}] below]
+if {$pair_high - $pair_low < $pair_gap} {
+  utl::error FLW 897 "the north spine is too short to keep its M7 pair [expr {2 * $::env(SPINE_PAIR_GAP)}] um from its ends"
+}
+set straps_cut [expr {[cut_straps M7 $spine_low $spine_high $south_edge $pair_low]
+                      + [cut_straps M7 $spine_low $spine_high $pair_high $north_edge]}]
+puts [format "Spine: %d M7 straps cut between the strips, the pair kept from %.3f to %.3f um" \
+  $straps_cut [expr {$pair_low / double($dbu)}] [expr {$pair_high / double($dbu)}]]
 if {$straps_cut == 0} {
   utl::error FLW 822 "no M7 strap found in the spine"
 }

@@ -91,6 +91,10 @@ export FEEDER_BAND_GAP   = 30
 export MOUTH_BAND_HEIGHT = 3.24
 export MOUTH_BAND_MARGIN = 4.32
 
+# The spine's M7 pair stays in the north half this far from the crossing
+# and from the north mouth (bumps.tcl)
+export SPINE_PAIR_GAP = 25
+
 export BUMP_PITCH      = 36
 export BUMP_PAD        = 16
 export SUPPLY_PITCH    = 9
