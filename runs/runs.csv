@@ -134,3 +134,4 @@ top_r6c,occ_top,sign-off checks,d7abfe8,,,,,0,,"signoff run --only routing,drc,l
 flat_r4,both,flat timing,d7abfe8,-253.8,-2310.2,-29.9,,,,"scripts/flat_timing.tcl on sign-off runs top_r6 and bank_r18 (make flat-timing FLAT_OUT=build/flat_r4): every register timed; setup -253.8 ps at SS func on bank 1's result_0 data inputs (a link routed 381.5 um, 219 um of it on M5); hold -18.0 ps SS shift, -28.8 ps FF func, -29.9 ps FF shift; spine clk 511.0 to 595.3 ps at SS; skew 144.4 ps SS, 105.7 ps FF; doc/insertion_delay.rst and doc/partition_budgets.rst generated from it"
 cell_mix_57,both,cell mix,d7abfe8,,,,,,,"make cell-mix on bank_route_09 and top_route_57: hold buffers 0.77% bank, 1.14% top (881 cells); SLVT 25.2% bank, 15.3% top"
 scan_top_57,occ_top,scan shift,d7abfe8,,,,,,,"scripts/scan_shift.sh on top_route_57's final netlist with the bank's (the recipe of make scan-shift-top): SCAN PASS, 20 of 20 chains, 29,267 flops"
+gate_sim_57,both,gate-level simulation,6323c29,,,,,,,"make gate-sim on top_route_57's and bank_route_09's final netlists together (scripts/gate_sim.sh, zero delay, Verilator): GATE PASS, 5 of 5 tests (workload 3555 results per kilocycle, release latency 8 cycles, reset_core, reset_axi, reset_both); build 225 s"

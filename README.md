@@ -182,9 +182,13 @@ Each miss stands in `signoff/pending` with its figure. In short:
   second checkout and signed off from the main checkout. The scan shift
   simulation passes on top_route_57's final netlist (20 of 20 chains,
   29,267 flops).
-- Gate-level simulation of both levels' final netlists together has not
-  been built; sign-off's gate-level check simulates the top's final
-  netlist with the bank as its RTL (24 of 24 runs pass in top_r6).
+- Gate-level simulation of both levels' final netlists together (`make
+  gate-sim`) passes its five tests on top_route_57 with bank_route_09
+  (run gate_sim_57: workload, latency and the three reset tests), but in
+  zero delay: the cells' functional models carry no delay, so a unit-delay
+  run, which the hand-off asks for, has not been made. Sign-off's own
+  gate-level check simulates the top's final netlist with the bank as its
+  RTL (24 of 24 runs pass in top_r6).
 - The routing counts (`make route-counts`) count each link on its planned
   path, while the router is free to take another path of the same length
   (DR-30), as the link behind the flat setup miss shows.
