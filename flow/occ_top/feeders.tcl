@@ -173,22 +173,11 @@ foreach plan $plans {
     $buffer setLocation $x [$row_box yMin]
     $buffer setPlacementStatus FIRM
 
-    # A long net into the bank has no room for repair buffers on its way
-    # over the bank, and the mark also keeps the buffer through buffer
-    # removal. The buffer itself stays free, because a marked load stops the
-    # buffering of a net with other loads, such as the core reset
-    # (RSZ-3006).
-    #
-    # A long net out of the bank stays free. The global route takes most
-    # links up the spine and along the strip rather than over the bank on
-    # M7: in run top_route_57 692 of the 878 links ran less than 30% of
-    # their length on M7, and a probe that routed the links alone left 645
-    # so. Marked, such a net left the bank's BUFx4f output buffer to
-    # drive up to 274 um of M2 and M3 (slew up to 0.811 ns at SS, sign-off
-    # top_r6), where the spine's rows could hold repeaters.
-    if {![$iterm isOutputSignal]} {
-      [$iterm getNet] setDoNotTouch 1
-    }
+    # The long net has no room for repair buffers on its way over the bank,
+    # and the mark also keeps the buffer through buffer removal. The buffer
+    # itself stays free, because a marked load stops the buffering of a
+    # net with other loads, such as the core reset (RSZ-3006).
+    [$iterm getNet] setDoNotTouch 1
     incr index
   }
   incr total $index
