@@ -189,6 +189,41 @@ partition-budgets:
 	grep -q "^BUDGETS FAIL: func error_event Outside: " $(BUDGET_OUT)/fault/check.log
 
 # ----------------------------------------------------------------------------
+# Bank view accuracy
+# ----------------------------------------------------------------------------
+
+# Sign-off times the top on the bank's Liberty views and never sets them
+# against the bank's own netlist. Each corner and mode is timed here with the
+# views and again flat, because the flat reports have no clock-to-output
+# figures, and doc/view_boundary.rst sets both against the run in FLAT_OUT.
+VIEW_TOP        ?= $(FLAT_TOP)
+VIEW_BANK_VIEWS ?= $(BUILD)/occ_bank/views
+VIEW_OUT        ?= $(BUILD)/view_boundary
+VIEW_DOC        ?= doc/view_boundary.rst
+VIEW_RUNS       ?= --flat-run $(notdir $(FLAT_OUT)) --top-run $(notdir $(VIEW_TOP)) --bank-run $(notdir $(FLAT_BANK))
+
+.PHONY: view-boundary
+
+view-boundary:
+	mkdir -p $(VIEW_OUT)
+	rc=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    for source in view=$(VIEW_BANK_VIEWS) flat=$(FLAT_BANK); do \
+	      model=$${source%%=*}; \
+	      run=$${model}_$${corner}_$$mode; \
+	      FLOW_HOME=$(FLOW_HOME) VIEW_TOP=$(VIEW_TOP) VIEW_BANK=$${source#*=} VIEW_MODEL=$$model \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_REPORT=$(VIEW_OUT)/$$run.rpt \
+	        taskset -c $(OWN_CPUS) sta -no_splash -exit scripts/view_timing.tcl > $(VIEW_OUT)/$$run.log 2>&1 \
+	        || { echo "view timing failed at $$model $$corner $$mode"; rc=1; }; \
+	      grep -h '^VIEW' $(VIEW_OUT)/$$run.log || { echo "view timing at $$model $$corner $$mode printed no verdict"; rc=1; }; \
+	    done; \
+	  done; \
+	done; \
+	[ $$rc -eq 0 ] || exit 1; \
+	taskset -c $(OWN_CPUS) $(PYTHON) scripts/view_compare.py --view $(VIEW_OUT) --flat $(FLAT_OUT) $(VIEW_RUNS) --output $(VIEW_DOC)
+
+# ----------------------------------------------------------------------------
 # Clock insertion table
 # ----------------------------------------------------------------------------
 

@@ -62,53 +62,14 @@ foreach bank $banks {
 set ::clock_tree_built 1
 source constraints/occ_top.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] sta_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Scan enable in shift mode
 # ----------------------------------------------------------------------------
 
-# OpenSTA drops the rising CLK to GCLK arc of an ICG cell whose SE pin is
-# held at 1, so with scan_en held at the port every register behind a clock
-# gate has no clock arrival. The held value is moved from the port to every
-# other load of the scan-enable tree, and the gates' SE pins stay free,
-# which times the clock through each gate as it passes in shift mode.
-proc scan_enable_loads {} {
-  set loads {}
-  set queue [list [list [get_nets scan_en] 1]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net value
-    set queue [lrange $queue 1 end]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set ref  [get_property $cell ref_name]
-      if {[get_property $cell is_hierarchical]} {
-        lappend queue [list [get_nets [get_full_name $cell]/[get_property $pin lib_pin_name]] $value]
-      } elseif {[regexp {^(BUF|HB)} $ref]} {
-        lappend queue [list [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] $value]
-      } elseif {[regexp {^INV} $ref]} {
-        lappend queue [list [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] [expr {!$value}]]
-      } else {
-        lappend loads [list $pin $ref $value]
-      }
-    }
-  }
-  return $loads
-}
-
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set gates 0
-  set held 0
-  foreach load [scan_enable_loads] {
-    lassign $load pin ref value
-    if {[string match ICG* $ref]} {
-      incr gates
-      continue
-    }
-    set_case_analysis $value $pin
-    incr held
-  }
-  puts "shift mode: scan_en held at $held loads, $gates clock-gate SE pins left free"
+  lassign [hold_scan_enable] held gates
   if {$held == 0 || $gates == 0} {
     puts "FLAT FAIL: the scan-enable tree was not traced"
     exit 1
@@ -277,19 +238,6 @@ foreach bank $banks {
   foreach pin [get_pins $bank/*] {
     dict lappend boundary_pins [get_name $pin] $pin
   }
-}
-
-# Each group is searched once for setup and once for hold through all of its
-# pins, which keeps the section to seconds against a search for each pin.
-proc worst_slack_through {pins delay} {
-  set worst ""
-  foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
 }
 
 proc slack_field {slack} {
