@@ -313,8 +313,8 @@ DR-39  the clk pin is drawn 48 nm wide on M5     minor     the pin is drawn 72 n
 DR-40  the top's IR analysis draws each bank's   serious   the pair of M7 straps nearest the       routed in top_route_57: the bank
        current at the middle of its M6 supply              middle of each bank's supply pins       points read 1.08% to 1.66% in
        pins, and the link band left that middle            stays in its band                       sign-off top_r6 (about 3.7%
-       20.5 to 22.7 um of M6 from the nearest              (flow/occ_top/bumps.tcl), 1.66 um of    before); the top stays open at
-       M7 strap: the two M6 segments of one pin            the band's 36 um; the bank's IR         2.93% and 3.00%, in the spine
+       20.5 to 22.7 um of M6 from the nearest              (flow/occ_top/bumps.tcl), 1.66 um of    before); the spine's 2.93% and
+       M7 strap: the two M6 segments of one pin            the band's 36 um; the bank's IR         3.00% went with DR-43
        carried 3.1 mA and most of the 3.69%                sources gain the crossings of that
        read at u_bank1 (sign-off top_r5).                  pair (119 points a rail, 102 before)
 DR-41  the global router assigned layers by      serious   layers are assigned by resistance in    the probe with it read -9.5 ps
@@ -326,4 +326,16 @@ DR-41  the global router assigned layers by      serious   layers are assigned b
        the spine's clk registers reached a mean                                                    established
        of 534.8 ps after the balance (run
        top_route_55).
+DR-42  the global router takes 692 of the 878    serious   none adopted: cutting the spine's       open: 279 slew misses in sign-off
+       links that should cross a bank on M7 up             capacity and blocking the margins put   top_r7 and flat setup -400.1 ps
+       the spine and along the strips on M2 to             30% of the links' length on M7 but      (flat_r5); probes grt_links_57,
+       M5, and 645 when the links are routed               left overflow after 40 rounds; leaving  grt_steer30_57, grt_steer50_57;
+       alone, because that path is as short and            the bank's output links to repair       trial top_route_59
+       is the router's first pattern (runs                 stalled the global route at 28
+       top_route_57 and grt_links_57)                      overflowed cells
+DR-43  the spine's rails between the crossing    serious   the spine's M7 pair stays in its north  fixed: sign-off top_r7 (top_route_58)
+       and the north strip, where the clock                half, 25 um from the crossing and from  reads 1.50% on VDD and 1.66% on VSS,
+       tree's delay buffers sit, were fed by               the north mouth                         the IR check passes
+       M5 alone over 93 um: 2.93% on VDD and               (flow/occ_top/bumps.tcl)
+       3.00% on VSS (sign-off top_r6)
 =====  ========================================  ========  ======================================  ==================================

@@ -22,8 +22,8 @@ Its ports, words and registers are specified in Puttalam-OCC Interface.
 clk is the L1 clock of the streaming multiprocessor at 1.0 GHz, so releases
 land in the L1 staging buffer without a crossing. It enters on the north edge
 at the spine. The plan clocks the block's port registers 450 ps after the
-clk pin at the slow corner; on the layout of run top_route_57 the mean clock
-arrival at the registers on clk is 503.8 ps at SS (sign-off run top_r6). The
+clk pin at the slow corner; on the layout of run top_route_58 the mean clock
+arrival at the registers on clk is 503.0 ps at SS (sign-off run top_r7). The
 budgets of section 3 count from that mean, so the chip's tree should clock
 the flops that talk to the block at the same time.
 
@@ -89,10 +89,10 @@ partition, whose own analysis is fed where the top's M7 straps cross its M6
 pins. Inside the 36 um band where its links cross a partition, the top
 keeps one M7 strap pair only, the one nearest the middle of the partition's
 M6 supply pins, which gives the partition's analysis 119 feed points a
-rail. The chip's drop to the bumps is not included. The top's drop is not
-yet within its share: 2.93% on VDD and 3.00% on VSS in the spine between
-the strips (sign-off run top_r6), with the partitions' points at 1.08% to
-1.66%; the partition reads 0.481% (sign-off run bank_r18).
+rail. The spine's own M7 pair runs in its north half only, where the clock
+tree's delay buffers sit. The chip's drop to the bumps is not included.
+The top reads 1.50% on VDD and 1.66% on VSS (sign-off run top_r7), and the
+partition 0.481% (sign-off run bank_r18).
 
 5 Hand-off views
 ================
@@ -119,6 +119,19 @@ figures of macro paths, and of the views built on them, are estimates. The
 insertion delay at each partition and macro clock pin, and over the
 registers of each level, is given in Puttalam-OCC Clock Insertion Delay,
 generated from the flat timing of both levels.
+
+Sign-off times occ_top with each bank copy as its Liberty view, which
+checks every input against a sharp edge. The comparison with flat timing
+at the bank boundary is given in Puttalam-OCC Bank View Accuracy (`make
+view-boundary`). The clock-to-output arcs of the views lie within 2.6 ps
+of flat timing for the late edge and up to 12.0 ps later for the early
+edge, so hold at the top is read a few ps too well. At the inputs the
+views are far too kind where the top drives a bank pin over a long wire:
+on bank 1's result_0 inputs the view reads setup +14.3 ps at SS where
+flat timing reads -400.1 ps, because the edge at the pin takes 1,282 ps
+and the bank's first cell is slow behind it (run flat_r5 on sign-off runs
+top_r7 and bank_r18). The chip must therefore
+judge the bank boundary by flat timing, not by the views.
 
 6 Scan
 ======

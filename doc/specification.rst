@@ -432,7 +432,11 @@ spine's clk registers at 466.1 to 501.7 ps and the bank clock pins at 206.4
 to 217.2 ps, but the flat run (sign-off runs top_r6 and bank_r18) reads the
 spine's clk registers at 511.0 to 595.3 ps at SS, 0.3 ps over the limit,
 the bank registers at 450.8 to 531.0 ps, and the skew through both levels
-at 144.4 ps at SS and 105.7 ps at FF.
+at 144.4 ps at SS and 105.7 ps at FF. On the fifth pass (run top_route_58)
+the flat run (sign-off runs top_r7 and bank_r18) reads the spine's clk
+registers at 506.5 to 591.1 ps at SS, within the limit, the bank registers
+at 454.2 to 526.6 ps, and the skew through both levels at 136.9 ps at SS
+and 98.6 ps at FF.
 
 7.3 Resets
 ----------

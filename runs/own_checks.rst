@@ -36,6 +36,8 @@ scripts/partition_budgets.py        bank SDC with the output budget moved from 6
                                                                                            partition-budgets)
 scripts/partition_budgets.py        FF shift flat report with the scan_out row removed     BUDGETS FAIL: .../FF_shift.rpt: port groups ['scan_out'] are not in both
                                                                                            the report and the SDC
+scripts/view_timing.tcl             a bank views folder that does not exist (make          VIEW FAIL: missing .../occ_bank/no_views/occ_bank_slow.lib (exit 1; make
+                                    view-boundary VIEW_BANK_VIEWS=.../no_views)            view-boundary stops with Error 1 and writes no document)
 scripts/insertion_table.py          hand-written flat reports in the flat script's format  INSERTION FAIL: SS func u_bank2/u_meta/u_macro/wclk at 612.4 ps, limit
                                     with one macro clock pin moved to 612.4 ps             595 ps (exit 1); with one report missing: INSERTION FAIL: missing flat
                                     (tests/cases/insertion_slow_macro.py)                  report .../FF_shift.rpt

@@ -135,3 +135,14 @@ flat_r4,both,flat timing,d7abfe8,-253.8,-2310.2,-29.9,,,,"scripts/flat_timing.tc
 cell_mix_57,both,cell mix,d7abfe8,,,,,,,"make cell-mix on bank_route_09 and top_route_57: hold buffers 0.77% bank, 1.14% top (881 cells); SLVT 25.2% bank, 15.3% top"
 scan_top_57,occ_top,scan shift,d7abfe8,,,,,,,"scripts/scan_shift.sh on top_route_57's final netlist with the bank's (the recipe of make scan-shift-top): SCAN PASS, 20 of 20 chains, 29,267 flops"
 gate_sim_57,both,gate-level simulation,6323c29,,,,,,,"make gate-sim on top_route_57's and bank_route_09's final netlists together (scripts/gate_sim.sh, zero delay, Verilator): GATE PASS, 5 of 5 tests (workload 3555 results per kilocycle, release latency 8 cycles, reset_core, reset_axi, reset_both); build 225 s"
+grt_links_57,occ_top,global route,f7f541e,,,,494,,,"probe: the 878 feeder links of top_route_57's tree routed alone (set_nets_to_route, three overflow rounds): 645 under 30% of their length on M7"
+grt_steer30_57,occ_top,global route,f7f541e,-55.9,-4198.7,,95,,,"probe on top_route_57's tree: spine M3/M5/M7 region adjustment 0.3 between strips and crossing, M2 to M6 blocked in the die margins; links 29.9% on M7 (12.7% in the flow's first route); 224 slew misses (142 in the same probe without the cuts); overflow 95 after 40 rounds; not adopted"
+grt_steer50_57,occ_top,global route,f7f541e,-128.6,-95020.2,,575,,,"probe as grt_steer30_57 with adjustment 0.5: links 32.5% on M7; 263 slew misses; overflow 575 after 40 rounds; not adopted"
+bank_rel1,occ_bank,sign-off,ed46fc3,54.7,,6.1,,0,3940.1,"signoff run signoff/occ_bank.toml --release on bank_route_09 from the main checkout (lock compared): SIGNOFF PASS, 29 passed; not applicable frozen, antenna, rebuilt, levels, faults; the same figures as bank_r18 (IR 0.483%)"
+top_route_58,occ_top,detailed route,f7f541e,-25.8,,-2.4,0,0,,"spine M7 pair kept in the north half (145.7 to 184.7 um); GR clean in 15 rounds, +2.2 ps setup, +5.1 ps hold (583 delay cells); DRT 0 markers after round 19 (62 min); routed -56.8 ps setup, after swaps -25.8 ps (473), hold at FF -4.1 to -2.4 ps (76 swaps, 5 endpoints)"
+top_route_59,occ_top,global route,ed46fc3,,,,28,,,"bank output links left free for repair: 1,383 placement buffers in 390 nets (322 in the spine); GR overflow 730 at round 5, 29 at 20, 28 to 32 until 45 at zero-capacity cells inside the banks' spine edges; stopped in round 48; reverted in 5fcc92e"
+top_r7,occ_top,sign-off,f7f541e,-4.3,-4.3,-2.4,,0,5596.0,"signoff run --record on top_route_58 from the main checkout (lock compared): SIGNOFF FAIL, 26 passed; IR passes at 1.50% VDD and 1.66% VSS (failed only on its pending row, now removed); open: slack (setup -4.3 ps at SS on one endpoint, the core reset into a release-arbiter register; hold -2.4 ps at FF on 5), electrical (279 slew misses, worst 1.105 ns at feed_u_bank0_result_credit_0/A); routing, DRC, LVS, clocks, levels pass; power 157.6 mW"
+flat_r5,both,flat timing,f7f541e,-400.1,-1907.4,-29.9,,,,"scripts/flat_timing.tcl on sign-off runs top_r7 and bank_r18 (make flat-timing FLAT_OUT=build/flat_r5): every register timed; setup -400.1 ps at SS func on bank 1's result_0 inputs, where the bank's first cell (a hold buffer) takes 917.7 ps behind a long link driven by its strip-end buffer; FF func setup -0.1 ps; hold -21.3 ps SS shift, -24.7 ps FF func, -29.9 ps FF shift; spine clk 506.5 to 591.1 ps at SS; skew 136.9 ps SS, 98.6 ps FF; doc/insertion_delay.rst and doc/partition_budgets.rst generated from it"
+cell_mix_58,both,cell mix,f7f541e,,,,,,,"make cell-mix on bank_route_09 and top_route_58: hold buffers 0.77% bank, 1.17% top (914 cells); SLVT 25.23% bank, 14.82% top"
+scan_top_58,occ_top,scan shift,f7f541e,,,,,,,"scripts/scan_shift.sh on top_route_58's final netlist with the bank's (the recipe of make scan-shift-top): SCAN PASS, 20 of 20 chains"
+gate_sim_58,both,gate-level simulation,f7f541e,,,,,,,"make gate-sim on top_route_58's and bank_route_09's final netlists together (zero delay): GATE PASS, 5 of 5 tests (workload 3555 results per kilocycle, release latency 8 cycles)"

@@ -14,11 +14,11 @@ four copies of the hardened bank partition (`occ_bank`), each with three
 
 The routed bank (left, run bank_route_07; macros mirrored in two columns on
 the west edge, pins on the spine edge in the east) and the routed top
-(right, run top_route_57, flow of commit 13f36e8; banks 0 and 2 R0, banks 1
+(right, run top_route_58, flow of commit f7f541e; banks 0 and 2 R0, banks 1
 and 3 MY about the spine, the top's logic in the north and south strips; the
 long vertical wires are links on M7, the only signal layer that the top may
 use over a bank, most of them in the spine; power nets are hidden). The
-placed top of run top_cts_36 is in `runs/occ_top_place.png`.
+placed top of run top_route_58 is in `runs/occ_top_place.png`.
 
 ## Status
 
@@ -26,31 +26,35 @@ The bank partition is **signed off**: `signoff run signoff/occ_bank.toml`
 ends `SIGNOFF PASS occ_bank: 29 passed` on run bank_route_09 at commit
 13f36e8 (sign-off run bank_r18, IR drop 0.481% with the sources of the
 top's grid of that commit), the bank built by make from synthesis on the
-partition of 95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2). The
-design as a whole is **not signed off**. `signoff run
-signoff/occ_top.toml` on run top_route_57 (the fourth pass, placed on
-bank_route_09's views with the flow of commit 13f36e8) ends SIGNOFF FAIL at
-commit d7abfe8 with 23 checks passed (sign-off top_r6): routing, DRC and
-LVS find nothing (their pending rows are now removed, and a run of those
-three checks passes, top_r6c), and slack, electrical and IR drop stay open
-on their pending rows (`runs/top_route.rst`, section 17).
+partition of 95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2), and
+`signoff run --release` on it passes too (sign-off run bank_rel1).
 
-The fourth pass routes without a marker, with M7 kept off each bank
-corridor's inner edge and the clk pin drawn 72 nm wide (DR-36, DR-39), and
-it keeps one M7 strap pair at the middle of each bank's supply pins, where
-the top's IR analysis draws the bank's current (DR-40): the banks' points
-fell from about 3.7% to 1.08% to 1.66%, and the worst drop is now 2.93% on
-VDD and 3.00% on VSS against 2.4%, in the spine between the strips. The
-global route now assigns layers by resistance (DR-41) and met setup at SS,
-but the routed layout misses setup by 56.2 ps at SS (a slot-reclaim gate
-enable through a spine link of 213 ps) and hold by 10.7 ps at FF, and 275
-pins miss slew (152 in the third pass), most at the strip-end buffers of
-the links that cross a bank. Flat timing on the pair (sign-off runs top_r6
-and bank_r18, run flat_r4) times every register, but misses setup by 253.8
-ps on bank 1's result inputs behind one link routed 381.5 um on M4 and M5,
-hold by up to 29.9 ps at FF, and the skew through the hierarchy (144.4 ps
-at SS against 100 ps); the spine's clk registers reach 595.3 ps at SS,
-0.3 ps over the limit.
+The design as a whole is **not signed off**. `signoff run
+signoff/occ_top.toml` on run top_route_58 (the fifth pass, placed on
+bank_route_09's views with the flow of commit f7f541e) ends SIGNOFF FAIL
+with 26 checks passed (sign-off top_r7): routing, DRC, LVS, clocks, levels
+and now IR drop pass, and slack and electrical stay open on their pending
+rows (`runs/top_route.rst`, section 18). The IR check failed only because
+its pending row still stood; the row is removed.
+
+The fifth pass keeps the spine's M7 strap pair in the north half of the
+spine, where the clock tree's delay buffers had been fed by M5 alone: the
+top's drop fell from 2.93% and 3.00% to 1.50% on VDD and 1.66% on VSS
+against 2.4%. The routed layout misses setup by 4.3 ps at SS on one
+endpoint and hold by 2.4 ps at FF on five (56.2 and 10.7 ps in the fourth
+pass), and 279 pins miss slew, at the strip-end buffers of the links that
+should cross a bank on M7. The global route takes most of those links up
+the spine and along the strips on M2 to M5 instead, even when they are
+routed alone (section 18.1), so a strip-end buffer or the bank's output
+buffer drives up to 274 um of low metal. Flat timing on the pair (sign-off
+runs top_r7 and bank_r18, run flat_r5) times every register and meets
+every insertion limit (spine clk registers up to 591.1 ps at SS), but
+misses setup by 400.1 ps on bank 1's result inputs, where the bank's first
+cell takes 917.7 ps behind such a link, hold by up to 29.9 ps at FF, and the
+skew through the hierarchy at SS (136.9 ps; 98.6 ps at FF). The bank's
+Liberty views time those inputs with a sharp edge and read +14.3 ps there
+(the edge at the pin takes 1,282 ps), so sign-off of the top does not see
+the miss (`doc/view_boundary.rst`).
 
 The RTL was frozen at commit fcac8f3 (result-queue depth 13). The one
 change since is the crossbar's shared data register of the south banks
@@ -83,20 +87,20 @@ design yet.
 | Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.481% VDD, 0.483% VSS (0.530% and 0.483% before the middle pair, bank_r17) | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,827 um2 | same run |
-| Top setup slack, SS, routed, extracted | at least 0 | -56.2 ps (34 endpoints); third pass -16.5 ps, second -56.8 ps, first -340.2 ps | sign-off run top_r6 (top_route_57, flow of commit 13f36e8) at commit d7abfe8; top_r4 (top_route_52); top_r3 (top_route_46); top_r1 (top_route_03) |
-| Top hold slack, FF, routed, extracted | at least 0 | -10.7 ps (14 endpoints); third pass -9.3 ps, second -19.8 ps, first -292.0 ps | same runs |
-| Top global-route overflow | 0 | 0 (12,095 in the first pass) | run top_route_57, commit 13f36e8; run top_route_03 |
-| Top router markers, DRC, LVS shorts | 0 | 0, 0, 0 (third pass 5, 2, 1; second pass 24, 528, 4; first pass 19,844; 1,094; 166) | sign-off runs top_r6 and top_r6c (top_route_57) at commit d7abfe8; top_r4; top_r3; top_r1 |
-| Top static IR drop | at most 2.4% | 2.93% VDD, 3.00% VSS, in the spine between the strips; bank points 1.08% to 1.66% (third pass 3.69% and 3.81%) | sign-off run top_r6 at commit d7abfe8, `scripts/ir_regions.py`; top_r4 |
-| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 503.8 ps on clk and 516.8 ps on axi_clk, port skew 48.7 ps, clock slew 24.2 ps | sign-off run top_r6, commit d7abfe8 |
-| Top electrical (slew, capacitance) | no miss | 275 slew misses at SS, worst 0.811 ns against 0.32 ns, most at the strip-end buffers of the links that cross a bank (152 in top_r4) | same run |
+| Top setup slack, SS, routed, extracted | at least 0 | -4.3 ps (1 endpoint); fourth pass -56.2 ps, third -16.5 ps, second -56.8 ps, first -340.2 ps | sign-off run top_r7 (top_route_58, flow of commit f7f541e); top_r6 (top_route_57); top_r4 (top_route_52); top_r3 (top_route_46); top_r1 (top_route_03) |
+| Top hold slack, FF, routed, extracted | at least 0 | -2.4 ps (5 endpoints); fourth pass -10.7 ps, third -9.3 ps, second -19.8 ps, first -292.0 ps | same runs |
+| Top global-route overflow | 0 | 0 (12,095 in the first pass) | run top_route_58, commit f7f541e; run top_route_03 |
+| Top router markers, DRC, LVS shorts | 0 | 0, 0, 0 (third pass 5, 2, 1; second pass 24, 528, 4; first pass 19,844; 1,094; 166) | sign-off run top_r7 (top_route_58); top_r4; top_r3; top_r1 |
+| Top static IR drop | at most 2.4% | 1.50% VDD, 1.66% VSS (fourth pass 2.93% and 3.00% in the spine, third pass 3.69% and 3.81%) | sign-off run top_r7, `scripts/ir_regions.py`; top_r6; top_r4 |
+| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 503.0 ps on clk and 519.4 ps on axi_clk, port skew 47.6 ps, clock slew 24.4 ps | sign-off run top_r7 |
+| Top electrical (slew, capacitance) | no miss | 279 slew misses at SS, worst 1.105 ns against 0.32 ns, at the strip-end buffers of the links that should cross a bank (275 in top_r6, 152 in top_r4) | same run |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,310 um2, 1.231 | floorplan of run top_cts_28 |
-| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 218.3 to 244.4 ps, macro pins 469.8 to 501.0 ps, bank registers up to 531.0 ps, spine clk registers up to 595.3 ps (over by 0.3 ps), axi_clk registers up to 573.1 ps (SS); third pass up to 581.6 ps, first pass 913.1 ps | `scripts/flat_timing.tcl` on sign-off runs top_r6 and bank_r18 at commit d7abfe8 (flat_r4), `doc/insertion_delay.rst` |
-| Skew through the hierarchy, port registers in | at most 100 ps | 144.4 ps SS, 105.7 ps FF (third pass 137.7 and 110.0 ps, first pass 446.5 ps) | same runs |
-| Flat setup and hold, SS and FF, both modes | at least 0 | setup -253.8 ps SS func (bank 1's result inputs behind one link routed on M4 and M5; -2.0 ps on result_2, every other group met); hold -18.0 ps SS shift, -28.8 ps FF func, -29.9 ps FF shift (result-port inputs); every register timed (third pass setup -13.7 ps, hold -46.3 ps) | same runs |
+| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 221.6 to 239.9 ps, macro pins 473.2 to 496.5 ps, bank registers up to 526.6 ps, spine clk registers up to 591.1 ps, axi_clk registers up to 575.9 ps (SS); fourth pass up to 595.3 ps, first pass 913.1 ps | `scripts/flat_timing.tcl` on sign-off runs top_r7 and bank_r18 (flat_r5), `doc/insertion_delay.rst` |
+| Skew through the hierarchy, port registers in | at most 100 ps | 136.9 ps SS, 98.6 ps FF (fourth pass 144.4 and 105.7 ps, first pass 446.5 ps) | same runs |
+| Flat setup and hold, SS and FF, both modes | at least 0 | setup -400.1 ps SS func (bank 1's result inputs behind a link of low metal; -9.3 ps on result_1), -0.1 ps FF func; hold -21.3 ps SS shift, -24.7 ps FF func, -29.9 ps FF shift (result-port inputs); every register timed (fourth pass setup -253.8 ps, hold -29.9 ps) | same runs |
 | Routing counts, every region of the top | at most 80% of the tracks | 71.9% at most, in the channels (36.3% at the south mouth, bank links only) | `make route-counts` on the synthesised netlists, commit 849ac8f |
-| Hold buffers | under 8% of cell area | 0.77% bank, 1.14% top (881 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_09 and top_route_57, commit d7abfe8 |
-| SLVT share of cells | at most 35% | 25.2% bank, 15.3% top | same runs |
+| Hold buffers | under 8% of cell area | 0.77% bank, 1.17% top (914 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_09 and top_route_58 |
+| SLVT share of cells | at most 35% | 25.2% bank, 14.8% top | same runs |
 | Channels between partitions | at most 12 um | 11.88 um spine, 11.34 um channels | floorplan check of run top_cts_12 |
 | Coverage, lines and branches | at least 90% | 99.7% and 99.6% top, 100% bank | `signoff --only coverage`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (both levels) | `signoff --only mutants`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
@@ -137,58 +141,55 @@ link to a cache folder.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- Timing of the routed top (top_route_57, sign-off top_r6): setup misses
-  by 56.2 ps at SS on 34 endpoints, led by the slot reclaim unit's set-gate
-  enables from the crossbar's credit return through a spine link that
-  reads 213 ps after detailed routing, and hold by 10.7 ps at FF on 14
-  endpoints (bank 0's release data into the release entries). The global
-  route of the same pass met setup (+0.2 ps) and hold (+5.1 ps): the
-  routed layout is slower than its global route on the links and on the
-  clock (the spine's clk registers 45 to 94 ps later). The swaps on the
-  routed database change threshold voltage only; a post-route pass with
-  delay cells and incremental detailed routing was tried on the trial
-  database of top_route_53 and its detailed route grew to 611,219 markers
-  in its first round, so it was stopped and is not in the flow. Making the
-  failing clock gates faster moved their registers' clocks and lost 12 ps
-  (runs/top_route.rst, section 17.2).
-- Slew: 275 pins over 0.32 ns at SS, worst 0.811 ns, most at the strip-end
-  buffers of the links that cross a bank, driven by the bank's BUFx4f over
-  routes on M2 to M5 in the spine, along the crossing and up the die's
-  margins (DR-38). The global route still takes the margins as highways,
-  and its incremental routes in the repair and hold sessions moved more
-  links there (bank 3's release_data[55] crossed bank 1 on M7 in the first
-  route and runs up the east margin on M3 in the stage's result). A
-  stronger output buffer in the bank needs the bank built and signed off
-  again.
-- IR drop: 2.93% on VDD and 3.00% on VSS against 2.4%, at the clock tree's
-  delay buffers in the spine between the strips, whose rails only the
-  spine's M5 straps feed, since the spine's M7 pair is cut for the links.
-  The banks' points read 1.08% to 1.66% since the middle M7 pair (DR-40).
-- Flat timing on the fourth pass (flat_r4): setup -253.8 ps at SS on bank
-  1's result inputs behind one link routed 381.5 um with 219 um on M5 and
-  132 um on M4 instead of M7 over bank 3, hold -29.9 ps at FF on the result
-  ports' inputs, skew through the hierarchy 144.4 ps at SS and 105.7 ps at
-  FF, and the spine's clk registers at 595.3 ps, 0.3 ps over 595 ps. The
-  insertion table (`doc/insertion_delay.rst`) therefore fails `make
-  insertion-table`; the partition budget table (`doc/partition_budgets.rst`)
-  matches the bank's SDC (`make partition-budgets` passes).
+- Link topology (DR-42): the global route takes 692 of the 878 links that
+  should cross a bank on M7 up the spine and along the strips on M2 to M5
+  instead, and 645 even when the links are routed alone, because that path
+  is as short and is the router's first pattern (runs/top_route.rst,
+  section 18.1). This is the cause behind the slew and flat setup misses
+  below. Cutting the spine's capacity and blocking the die's margins put
+  30% of the links' length on M7 (13% before) but left overflow after 40
+  rounds and more slew misses; leaving the bank's output links to repair
+  stalled the global route (top_route_59). Neither is in the flow.
+- Timing of the routed top (top_route_58, sign-off top_r7): setup misses
+  by 4.3 ps at SS on one endpoint (the core reset into a release-arbiter
+  data register) and hold by 2.4 ps at FF on five (bank 0's release data
+  into the release entries). The swaps on the routed database change
+  threshold voltage only; a post-route pass with delay cells and
+  incremental detailed routing was tried on the trial database of
+  top_route_53 and its detailed route grew to 611,219 markers in its first
+  round, so it is not in the flow.
+- Slew: 279 pins over 0.32 ns at SS, worst 1.105 ns, at the strip-end
+  buffers of those links, driven by the bank's BUFx4f or by a strip-end
+  buffer over up to 274 um of M2 to M5 (DR-38, DR-42). A stronger output
+  buffer in the bank needs the bank built and signed off again, and does
+  not help the wire's own delay.
+- Flat timing on the fifth pass (flat_r5): setup -400.1 ps at SS on bank
+  1's result inputs, where the bank's first cell (a hold buffer) takes
+  917.7 ps behind a link of 74 fF of low metal, -9.3 ps on result_1 and
+  -0.1 ps at FF; hold -29.9 ps at FF on the result ports' inputs; skew
+  through the hierarchy 136.9 ps at SS (98.6 ps at FF meets 100 ps). Every
+  insertion figure meets its limit, so `make insertion-table` fails on the
+  SS skew alone; the partition budget table matches the bank's SDC.
+- The bank's Liberty views time the bank's inputs with a sharp edge, so
+  timing of the top on them reads +14.3 ps on bank 1's result_0 inputs at
+  SS where flat timing reads -400.1 ps (`doc/view_boundary.rst`, on
+  flat_r5). Sign-off of the top cannot see the slew penalty inside the
+  bank, and flat timing is the judge of the boundary.
 - Whether layers by resistance (DR-41) help the routed layout is not
   established: it made the global route meet setup and lowered the tree by
-  57 ps there, but the one routed pass with it is slower after detailed
-  routing than the one without (top_route_55: -34.3 ps setup, -14.1 ps
-  hold), with other changes in between.
-- `make signoff` from a clean checkout has not been run through the top's
-  detailed route; this pass was built by make from the floorplan in a
-  second checkout and signed off from the main checkout. The scan shift
-  simulation passes on top_route_57's final netlist (20 of 20 chains,
-  29,267 flops).
+  57 ps there; the routed passes since it differ in other changes too.
+- `make signoff` from a clean checkout has not been run from an empty
+  build through the top's detailed route; this pass was built by make from
+  the floorplan in a second checkout and signed off from the main
+  checkout. The scan shift simulation passes on top_route_58's final
+  netlist (20 of 20 chains).
 - Gate-level simulation of both levels' final netlists together (`make
-  gate-sim`) passes its five tests on top_route_57 with bank_route_09
-  (run gate_sim_57: workload, latency and the three reset tests), but in
-  zero delay: the cells' functional models carry no delay, so a unit-delay
-  run, which the hand-off asks for, has not been made. Sign-off's own
-  gate-level check simulates the top's final netlist with the bank as its
-  RTL (24 of 24 runs pass in top_r6).
+  gate-sim`) passes its five tests on top_route_58 with bank_route_09
+  (run gate_sim_58: workload, latency and the three reset tests), but in
+  zero delay: the cells' functional models carry no delay, so no
+  unit-delay run has been made. Sign-off's own gate-level check simulates
+  the top's final netlist with the bank as its RTL (24 of 24 runs pass in
+  top_r7).
 - The routing counts (`make route-counts`) count each link on its planned
   path, while the router is free to take another path of the same length
   (DR-30), as the link behind the flat setup miss shows.
