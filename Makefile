@@ -140,7 +140,14 @@ OWN_CPUS  ?= 0-3
 
 .PHONY: own-checks flat-timing cell-mix
 
-own-checks: flat-timing cell-mix partition-budgets insertion-table-fault insertion-table
+# Every check runs whatever the verdicts before it, and the target fails if
+# any of them failed.
+own-checks:
+	rc=0; \
+	for check in flat-timing cell-mix partition-budgets insertion-table-fault insertion-table; do \
+	  $(MAKE) $$check || rc=1; \
+	done; \
+	exit $$rc
 
 flat-timing:
 	mkdir -p $(FLAT_OUT)

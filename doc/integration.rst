@@ -123,14 +123,15 @@ generated from the flat timing of both levels.
 Sign-off times occ_top with each bank copy as its Liberty view, which
 checks every input against a sharp edge. The comparison with flat timing
 at the bank boundary is given in Puttalam-OCC Bank View Accuracy (`make
-view-boundary`). The clock-to-output arcs of the views lie within 2.6 ps
-of flat timing for the late edge and up to 12.0 ps later for the early
-edge, so hold at the top is read a few ps too well. At the inputs the
+view-boundary`, run view_r4 on sign-off runs top_r6 and bank_r18). The
+clock-to-output arcs of the views lie within 2.7 ps of flat timing for the
+late edge and up to 16.8 ps later for the early edge, so hold at the top
+is read a few ps too well. At the inputs the
 views are far too kind where the top drives a bank pin over a long wire:
 on bank 1's result_0 inputs the view reads setup +14.3 ps at SS where
 flat timing reads -400.1 ps, because the edge at the pin takes 1,282 ps
-and the bank's first cell is slow behind it (run flat_r5 on sign-off runs
-top_r7 and bank_r18). The chip must therefore
+and the bank's first cell is slow behind it (run view_r5 on sign-off runs
+top_r7 and bank_r18, against flat run flat_r5). The chip must therefore
 judge the bank boundary by flat timing, not by the views.
 
 6 Scan

@@ -133,9 +133,40 @@ Icarus Verilog, Python 3 and jq; `make model` also needs Debian's rumur.
 | `make top-final`, `make top-views` | the top to GDS and its hand-off views in `build/occ_top/views` |
 | `make signoff` | every level from a clean checkout to GDS, the four-state and scan shift checks, `signoff run` at both levels, then flat timing and the cell-mix check, whatever the verdicts before them |
 | `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`), the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`), the partition budget table against the bank's SDC (`scripts/partition_budgets.py`) and the clock insertion table against its limits (`scripts/insertion_table.py`), each with its fault case |
+| `make view-boundary` | the top timed with the bank's Liberty views and flat at SS and FF in both modes, compared at the bank boundary in `doc/view_boundary.rst` (`scripts/view_timing.tcl`, `scripts/view_compare.py`) |
 
 Stages rerun when the content of their inputs changes. `build/` may be a
 link to a cache folder.
+
+## Release 1.0
+
+Release 1.0 is commit 46c27b3, the flow of the fifth pass (top_route_58 on
+bank_route_09) with its records. It is **not signed off**: the top's
+slack and electrical checks stay open, and flat timing fails, as listed
+under Open items.
+
+From a clean checkout of that commit (a second worktree, its build link
+to a copy of the build cache of top_route_58 and bank_route_09, so that
+make found every stage of both levels up to date by the content of its
+inputs) `make signoff` ran the four-state check (XCHECK PASS), the scan
+shift simulations (4 of 4 bank chains, 20 of 20 top chains), the
+gate-level simulation of both netlists (5 of 5 tests), the bank's IR
+sources (unchanged), `signoff run` at both levels and the own checks:
+
+| Step | Result |
+|---|---|
+| `signoff run signoff/occ_bank.toml` | SIGNOFF PASS occ_bank: 29 passed |
+| `signoff run signoff/occ_top.toml` | SIGNOFF OPEN occ_top (not signed off): 28 passed; open: slack, electrical |
+| `signoff run signoff/occ_bank.toml --release` | SIGNOFF PASS occ_bank: 29 passed (run bank_rel) |
+| `signoff run signoff/occ_top.toml --release` | SIGNOFF FAIL occ_top (not signed off): 28 passed; failed: slack, electrical (run top_rel2) |
+| flat timing (`make own-checks`) | FLAT FAIL at SS and FF in both modes: setup -400.1 ps (SS func), hold -29.9 ps (FF shift), skew 136.9 ps at SS, as in run flat_r5 |
+| cell mix, partition budgets, insertion table (run after it) | MIX PASS at both levels; BUDGETS PASS, its fault detected; INSERTION FAIL on the skew at SS (136.9 ps), its fault detected |
+
+A first `--release` run of the top, started before the bank's own run
+existed in that build, also failed the levels check and read 12.9 mW of
+power without the banks (run top_rel); it was run again after the bank's
+run. The build of that checkout was not empty: no run has rebuilt both
+levels from an empty build through the top's detailed route.
 
 ## Open items
 
@@ -172,17 +203,22 @@ Each miss stands in `signoff/pending` with its figure. In short:
   SS skew alone; the partition budget table matches the bank's SDC.
 - The bank's Liberty views time the bank's inputs with a sharp edge, so
   timing of the top on them reads +14.3 ps on bank 1's result_0 inputs at
-  SS where flat timing reads -400.1 ps (`doc/view_boundary.rst`, on
-  flat_r5). Sign-off of the top cannot see the slew penalty inside the
-  bank, and flat timing is the judge of the boundary.
+  SS where flat timing reads -400.1 ps (run view_r5). Sign-off of the top
+  cannot see the slew penalty inside the bank, and flat timing is the
+  judge of the boundary. `doc/view_boundary.rst` is generated from the
+  fourth pass (run view_r4), because the flat session at FF shift of
+  view_r5 did not finish in 18 minutes and was stopped.
 - Whether layers by resistance (DR-41) help the routed layout is not
   established: it made the global route meet setup and lowered the tree by
   57 ps there; the routed passes since it differ in other changes too.
-- `make signoff` from a clean checkout has not been run from an empty
-  build through the top's detailed route; this pass was built by make from
-  the floorplan in a second checkout and signed off from the main
-  checkout. The scan shift simulation passes on top_route_58's final
-  netlist (20 of 20 chains).
+- `make signoff` ran from a clean checkout of the release commit with the
+  build cache of this pass (section Release 1.0), but no run has rebuilt
+  both levels from an empty build through the top's detailed route; this
+  pass was built by make from the floorplan in a second checkout. In that
+  run `make own-checks` stopped at the failing flat timing, so the cell
+  mix, budget and insertion checks were run after it in the same checkout
+  (cell mix and budgets pass, the insertion table fails on the SS skew);
+  `make own-checks` now runs every check before it fails.
 - Gate-level simulation of both levels' final netlists together (`make
   gate-sim`) passes its five tests on top_route_58 with bank_route_09
   (run gate_sim_58: workload, latency and the three reset tests), but in
