@@ -152,3 +152,4 @@ release_signoff,both,sign-off,46c27b3,-4.3,,-2.4,,0,,"make signoff from a clean 
 bank_rel,occ_bank,sign-off,46c27b3,54.7,,6.1,,0,3940.1,"signoff run signoff/occ_bank.toml --release from the release checkout: SIGNOFF PASS, 29 passed"
 top_rel,occ_top,sign-off,46c27b3,-4.3,,-2.4,,0,5596.0,"signoff run signoff/occ_top.toml --release from the release checkout, started before the bank had a run of its own in that build: SIGNOFF FAIL on slack, electrical, levels (no bank run had judged its GDS) and record (power 12.9 mW without the banks); run again as top_rel2"
 top_rel2,occ_top,sign-off,46c27b3,-4.3,,-2.4,,0,5596.0,"signoff run signoff/occ_top.toml --release from the release checkout after the bank's runs: SIGNOFF FAIL, 28 passed; failed: slack and electrical, the items open under signoff/pending"
+ci_4039fd2,both,ci,4039fd2,,,,,,,".ci/run (make ci) in a fresh worktree with an empty build and an empty HOME: exit 0; signoff --only lock,design,bench,coverage,mutants SIGNOFF PARTIAL at both levels (lock not applicable outside the main checkout), bank flow to global placement with its checks, --early at both levels, route counts pass and the first pass's plan fails"
