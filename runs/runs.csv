@@ -147,7 +147,7 @@ cell_mix_58,both,cell mix,f7f541e,,,,,,,"make cell-mix on bank_route_09 and top_
 scan_top_58,occ_top,scan shift,f7f541e,,,,,,,"scripts/scan_shift.sh on top_route_58's final netlist with the bank's (the recipe of make scan-shift-top): SCAN PASS, 20 of 20 chains"
 gate_sim_58,both,gate-level simulation,f7f541e,,,,,,,"make gate-sim on top_route_58's and bank_route_09's final netlists together (zero delay): GATE PASS, 5 of 5 tests (workload 3555 results per kilocycle, release latency 8 cycles)"
 view_r4,both,view accuracy,93ac327,,,,,,,"make view-boundary on sign-off runs top_r6 and bank_r18 with bank_route_09's views against flat run flat_r4 (doc/view_boundary.rst): the views read setup up to 372.5 ps better than flat at the bank's inputs (result_0 at SS: +118.7 against -253.8 ps), because they check every input against a sharp edge; clock-to-output within 2.7 ps late, up to 16.8 ps later early; run before the shared procs moved to scripts/sta_procs.tcl"
-view_r5,both,view accuracy,93ac327,,,,,,,"make view-boundary on sign-off runs top_r7 and bank_r18 against flat_r5: seven of eight sessions done (result_0 at SS func: view +14.3 ps, flat -400.1 ps, edge at the pin 1282.4 ps); the flat session at FF shift had not finished after 18 and 12 minutes (twice, against under 2 minutes for the others) and was stopped, so doc/view_boundary.rst stays from view_r4"
+view_r5,both,view accuracy,93ac327,,,,,,,"make view-boundary on sign-off runs top_r7 and bank_r18 against flat_r5: seven of eight sessions done (result_0 at SS func: view +14.3 ps, flat -400.1 ps, edge at the pin 1282.4 ps); the flat session at FF shift had not finished after 18 and 12 minutes (twice, against under 2 minutes for the others) and was stopped, so doc/view_boundary.rst stays from view_r4; the same session on top_r6 with the procs in scripts/sta_procs.tcl ends in 99 s with view_r4's report unchanged, so the stall follows top_r7's data and has not been traced"
 release_signoff,both,sign-off,46c27b3,-4.3,,-2.4,,0,,"make signoff from a clean checkout of 46c27b3 with a copy of the build of top_route_58 and bank_route_09 (every stage up to date): XCHECK PASS, scan shift 4 of 4 bank and 20 of 20 top chains, gate-level simulation 5 of 5, bank IR sources unchanged, SIGNOFF PASS occ_bank (29), SIGNOFF OPEN occ_top (28 passed; open: slack, electrical), flat timing FAIL as flat_r5 (identical reports); make stopped after flat timing; cell mix and budgets then pass, insertion table fails on the SS skew"
 bank_rel,occ_bank,sign-off,46c27b3,54.7,,6.1,,0,3940.1,"signoff run signoff/occ_bank.toml --release from the release checkout: SIGNOFF PASS, 29 passed"
 top_rel,occ_top,sign-off,46c27b3,-4.3,,-2.4,,0,5596.0,"signoff run signoff/occ_top.toml --release from the release checkout, started before the bank had a run of its own in that build: SIGNOFF FAIL on slack, electrical, levels (no bank run had judged its GDS) and record (power 12.9 mW without the banks); run again as top_rel2"
