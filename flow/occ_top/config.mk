@@ -237,6 +237,13 @@ export REPEATER_SLEW_MARGIN = 0.5
 export REPEATER_TARGET_SLEW = 240
 export REPEATER_BUFFER      = BUFx6f_ASAP7_75t_L
 
+# Repeaters stand at least this far from a bank's edge, clear of the bank's
+# pin escapes, in one of four lanes 2 um apart, so that they spread over
+# the spine's 11.88 um (from 2 to 8 um off either bank).
+export REPEATER_EDGE_CLEARANCE = 2.0
+export REPEATER_LANES          = 4
+export REPEATER_LANE_PITCH     = 2.0
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -17,9 +17,11 @@
 # before the stage's repair: every do-not-touch net whose slew at any pin
 # is over REPEATER_SLEW_MARGIN of REPEATER_SLEW_LIMIT gets repeaters at
 # equal steps along its driver-first vertical path. From a bank's pin that
-# path runs up the spine beside the pin edge, where the route goes, and the
-# nearest row site of a point over a bank lies in the spine too. The
-# stage's own repair, legalization and incremental route then follow.
+# path runs up the spine beside the pin edge, where the route goes. A
+# point over a bank or beside its pin edge moves into the spine, by
+# REPEATER_EDGE_CLEARANCE and one of REPEATER_LANES lanes, so that the
+# repeaters spread over the spine's width. Their nets are routed together,
+# and the stage's own repair, legalization and incremental route follow.
 
 # ----------------------------------------------------------------------------
 # Slew misses
@@ -115,6 +117,40 @@ proc nearest_site {x y width} {
   return $best
 }
 
+# A point over a block, or within the clearance of its edge, moves
+# sideways to the clearance beyond the block's edge that faces the spine,
+# which runs down the middle of the die, and then by its lane further into
+# the spine. Returns the new x.
+#   Repeaters in the first sites beside a bank's pin edge, where the
+#   bank's pins leave on M2 to M6, held the detailed route at 16,749
+#   markers after four rounds (run top_route_60, stopped), against 906
+#   after four without them (top_route_58). In two columns 3 um into the
+#   spine, the global route of one repeater's nets ran for over ten
+#   minutes at the 483rd (run top_route_61, stopped).
+proc clear_of_blocks {x y clearance lane} {
+  if {![info exists ::block_boxes]} {
+    set ::block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend ::block_boxes [$inst getBBox]
+      }
+    }
+  }
+  set die    [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach box $::block_boxes {
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+        $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+      if {[$box xMax] <= $middle} {
+        set x [expr {[$box xMax] + $clearance + $lane}]
+      } else {
+        set x [expr {[$box xMin] - $clearance - $lane}]
+      }
+    }
+  }
+  return $x
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -142,6 +178,14 @@ proc insert_repeaters {report} {
 
   set master [[ord::get_db] findMaster $::env(REPEATER_BUFFER)]
   set target $::env(REPEATER_TARGET_SLEW)
+  set clearance [expr {round($::env(REPEATER_EDGE_CLEARANCE) * $dbu)}]
+  set pitch     [expr {round($::env(REPEATER_LANE_PITCH) * $dbu)}]
+
+  # The repeaters' nets are routed together after the last insertion. With
+  # the global-route parasitics each insertion routed its own nets at once,
+  # one after the other (run top_route_61).
+  estimate_parasitics -placement
+  global_route -start_incremental {*}$::env(INCREMENTAL_ROUTE_ARGS)
   set count  0
   set nets   0
   set free   0
@@ -184,6 +228,8 @@ proc insert_repeaters {report} {
         set x [expr {$dx + ($lx > $dx ? 1 : -1) * ($along - $vertical)}]
         set y $ly
       }
+      set lane [expr {($count % $::env(REPEATER_LANES)) * $pitch}]
+      set x [clear_of_blocks $x $y $clearance $lane]
       lassign [nearest_site $x $y [$master getWidth]] sx sy orient
       set name repeater_$count
       set added [insert_buffer -buffer_cell [$master getName] -load_pins [sta_pin $next] \
@@ -193,16 +239,15 @@ proc insert_repeaters {report} {
       if {$buffer eq "NULL" || $buffer eq ""} {
         utl::error FLW 907 "repeaters: no buffer inserted on [$net getName]"
       }
-      # insert_buffer appends a number to the names given.
+      # insert_buffer appends a number to the names given, and moves the
+      # buffer to the nearest legal site.
       $buffer rename $name
       set output [[$buffer findITerm Y] getNet]
       $output rename ${name}_net
       $output setDoNotTouch 1
-      $buffer setOrient $orient
-      $buffer setLocation $sx $sy
-      $buffer setPlacementStatus PLACED
+      lassign [$buffer getLocation] bx by
       puts [format "repeaters: %s on %s at %.2f %.2f um (path point %.2f %.2f), %.0f ps before" \
-        $name [$net getName] [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] \
+        $name [$net getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $slew]
       set next [$buffer findITerm A]
       incr count
@@ -212,5 +257,8 @@ proc insert_repeaters {report} {
   }
   puts [format "repeaters: %d repeaters on %d links over %.1f ps; %d other nets over it are left to repair" \
     $count $nets $limit $free]
+  global_route -end_incremental {*}$::env(INCREMENTAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repeaters.rpt
+  estimate_parasitics -global_routing
   return $count
 }
