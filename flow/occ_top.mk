@@ -20,7 +20,6 @@ TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_synth.v
 TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 TOP_CTS_ODB       := $(TOP_RESULTS)/4_cts.odb
-TOP_GRT0_ODB      := $(TOP_RESULTS)/5_1_0_grt.odb
 TOP_GRT_ODB       := $(TOP_RESULTS)/5_1_grt.odb
 TOP_DRT_ODB       := $(TOP_RESULTS)/5_route_drt.odb
 TOP_ROUTED_ODB    := $(TOP_RESULTS)/5_route.odb
@@ -71,11 +70,11 @@ TOP_PLACE_INPUTS     := flow/occ_top/pins.tcl flow/occ_top/place.tcl \
 TOP_CTS_INPUTS       := flow/occ_top/clock.tcl flow/occ_top/clock_repair.tcl flow/occ_top/clock_tree.tcl \
                         flow/occ_top/hold_repair.tcl flow/occ_top/insert.tcl \
                         flow/occ_top/report.tcl
-TOP_GRT0_INPUTS      := flow/occ_top/route_setup.tcl flow/occ_top/global_route_stage.tcl \
-                        flow/occ_top/clock_tree.tcl flow/occ_top/insert.tcl flow/occ_top/report.tcl
-TOP_ROUTE_INPUTS     := flow/occ_top/global_route.tcl flow/occ_top/global_route_repair.tcl \
-                        flow/occ_top/repeaters.tcl \
-                        flow/occ_top/hold_repair.tcl flow/occ_top/detail_route.tcl
+TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.tcl \
+                        flow/occ_top/global_route_stage.tcl flow/occ_top/global_route_repair.tcl \
+                        flow/occ_top/clock_tree.tcl \
+                        flow/occ_top/hold_repair.tcl flow/occ_top/insert.tcl flow/occ_top/report.tcl \
+                        flow/occ_top/detail_route.tcl
 TOP_ECO_INPUTS       := flow/occ_top/eco.tcl flow/lib/vt_swaps.tcl flow/lib/names.tcl \
                         constraints/occ_top.sdc
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
@@ -109,11 +108,8 @@ $(TOP_STAMPS)/place.sha: top-stamp-force $(TOP_STAMPS)/floorplan.sha | $(TOP_FLO
 $(TOP_STAMPS)/cts.sha: top-stamp-force $(TOP_STAMPS)/place.sha | $(TOP_PLACED_ODB)
 	$(call top_stamp,$(TOP_STAMPS)/place.sha $(TOP_CTS_INPUTS),Routing)
 
-$(TOP_STAMPS)/grt0.sha: top-stamp-force $(TOP_STAMPS)/cts.sha | $(TOP_CTS_ODB)
-	$(call top_stamp,$(TOP_STAMPS)/cts.sha $(TOP_GRT0_INPUTS),Routing repair)
-
-$(TOP_STAMPS)/route.sha: top-stamp-force $(TOP_STAMPS)/grt0.sha | $(TOP_GRT0_ODB)
-	$(call top_stamp,$(TOP_STAMPS)/grt0.sha $(TOP_ROUTE_INPUTS),Finishing)
+$(TOP_STAMPS)/route.sha: top-stamp-force $(TOP_STAMPS)/cts.sha | $(TOP_CTS_ODB)
+	$(call top_stamp,$(TOP_STAMPS)/cts.sha $(TOP_ROUTE_INPUTS),Finishing)
 
 $(TOP_STAMPS)/eco.sha: top-stamp-force $(TOP_STAMPS)/route.sha | $(TOP_DRT_ODB)
 	$(call top_stamp,$(TOP_STAMPS)/route.sha $(TOP_ECO_INPUTS),End)
@@ -192,18 +188,13 @@ top-grt: $(TOP_GRT_ODB)
 
 top-route: $(TOP_DRT_ODB)
 
-# The stage routes and balances the tree again on the routed wires
-# (global_route_stage.tcl). Its repair has a target of its own, so that a
-# change there starts from the kept route: it puts repeaters on the links
-# and repairs setup on the routed wires in a new session
+# The stage balances the tree again on the routed wires
+# (global_route_stage.tcl), repairs setup on them in a new session
 # (global_route_repair.tcl), and repairs hold in a session with the fast
 # corner alone, which writes the stage's database.
-$(TOP_GRT0_ODB): $(TOP_STAMPS)/grt0.sha
-	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
-
 $(TOP_GRT_ODB): $(TOP_STAMPS)/route.sha
 	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_repair.tcl) RUN_LOG_NAME_STEM=5_1_repair
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/hold_repair.tcl) RUN_LOG_NAME_STEM=5_1_hold \
 	  HOLD_STAGE=grt CORNERS=fast

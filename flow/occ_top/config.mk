@@ -222,29 +222,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
-# Routing repair
-# ----------------------------------------------------------------------------
-
-# Repeaters on the links (repeaters.tcl), on the global route before its
-# repair: every do-not-touch net over half the library's 320 ps limit at
-# SS, with enough repeaters for a wire-bound slew of 240 ps on each
-# segment. The global route reads a link's slew at 0.44 to 1.0 times the
-# extraction of its detailed route, 0.75 at the median (652 links of run
-# top_route_58); at half the limit it takes every link that the
-# extraction read over 320 ps, and leaves out 8 of those over 288 ps.
-export REPEATER_SLEW_LIMIT  = 320
-export REPEATER_SLEW_MARGIN = 0.5
-export REPEATER_TARGET_SLEW = 240
-export REPEATER_BUFFER      = BUFx6f_ASAP7_75t_L
-
-# Repeaters stand at least this far from a bank's edge, clear of the bank's
-# pin escapes, in one of four lanes 2 um apart, so that they spread over
-# the spine's 11.88 um (from 2 to 8 um off either bank).
-export REPEATER_EDGE_CLEARANCE = 2.0
-export REPEATER_LANES          = 4
-export REPEATER_LANE_PITCH     = 2.0
-
-# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 

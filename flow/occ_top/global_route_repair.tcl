@@ -19,16 +19,6 @@ log_cmd estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
-# Repeaters on the links
-# ----------------------------------------------------------------------------
-
-# The links are do-not-touch, so repair leaves them; they get repeaters
-# where their global route runs (repeaters.tcl). The repair below then
-# legalizes the repeaters with its own cells.
-source [file join [file dirname [info script]] repeaters.tcl]
-insert_repeaters $::env(REPORTS_DIR)/5_1_repeaters_slew.rpt
-
-# ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
