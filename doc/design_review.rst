@@ -330,12 +330,25 @@ DR-42  the global router takes 692 of the 878    serious   none adopted: cutting
        links that should cross a bank on M7 up             capacity and blocking the margins put   top_r7 and flat setup -400.1 ps
        the spine and along the strips on M2 to             30% of the links' length on M7 but      (flat_r5); probes grt_links_57,
        M5, and 645 when the links are routed               left overflow after 40 rounds; leaving  grt_steer30_57, grt_steer50_57;
-       alone, because that path is as short and            the bank's output links to repair       trial top_route_59
-       is the router's first pattern (runs                 stalled the global route at 28
-       top_route_57 and grt_links_57)                      overflowed cells
+       alone, because that path is as short and            the bank's output links to repair       trials top_route_59 to
+       is the router's first pattern (runs                 stalled the global route at 28          top_route_63
+       top_route_57 and grt_links_57)                      overflowed cells; 815 repeaters along
+                                                           the links in the spine kept the
+                                                           detailed route from converging (DR-44)
 DR-43  the spine's rails between the crossing    serious   the spine's M7 pair stays in its north  fixed: sign-off top_r7 (top_route_58)
        and the north strip, where the clock                half, 25 um from the crossing and from  reads 1.50% on VDD and 1.66% on VSS,
        tree's delay buffers sit, were fed by               the north mouth                         the IR check passes
        M5 alone over 93 um: 2.93% on VDD and               (flow/occ_top/bumps.tcl)
        3.00% on VSS (sign-off top_r6)
+DR-44  the links are do-not-touch, so no repair  serious   tried: 815 repeaters on the 810 links   open: flat timing shows the edges
+       buffered them, and the bank's Liberty               over half the limit on the global       as setup (flat_r5); trials
+       views give its input pins no slew limit,            route, in the spine where the route     top_route_60 to top_route_63,
+       so the top's sign-off does not see the              runs; the global route stayed clean,    probes ext_slew_58, eco_rep_58,
+       result links' edges at the banks: an                but the detailed route did not          grt_slew_58, grt_layers_ra,
+       extraction of top_route_58 reads 670                converge beside the pin edge, in four   grt_layers_plain
+       nets over 288 ps at SS, up to 1,282 ps              lanes, or with the repeaters' nets
+       at bank 1's result_valid[0] (probe                  routed by congestion (13,084 markers
+       ext_slew_58), the edge behind flat_r5's             after round 3, 906 without repeaters);
+       setup miss                                          reverted (4301b47). Not done: a slew
+                                                           limit on the views' inputs
 =====  ========================================  ========  ======================================  ==================================

@@ -153,3 +153,12 @@ bank_rel,occ_bank,sign-off,46c27b3,54.7,,6.1,,0,3940.1,"signoff run signoff/occ_
 top_rel,occ_top,sign-off,46c27b3,-4.3,,-2.4,,0,5596.0,"signoff run signoff/occ_top.toml --release from the release checkout, started before the bank had a run of its own in that build: SIGNOFF FAIL on slack, electrical, levels (no bank run had judged its GDS) and record (power 12.9 mW without the banks); run again as top_rel2"
 top_rel2,occ_top,sign-off,46c27b3,-4.3,,-2.4,,0,5596.0,"signoff run signoff/occ_top.toml --release from the release checkout after the bank's runs: SIGNOFF FAIL, 28 passed; failed: slack and electrical, the items open under signoff/pending"
 ci_4039fd2,both,ci,4039fd2,,,,,,,".ci/run (make ci) in a fresh worktree with an empty build and an empty HOME: exit 0; signoff --only lock,design,bench,coverage,mutants SIGNOFF PARTIAL at both levels (lock not applicable outside the main checkout), bank flow to global placement with its checks, --early at both levels, route counts pass and the first pass's plan fails"
+ext_slew_58,occ_top,detailed route,6589cbf,,,,,,,"probe: extraction of top_route_58's detailed route (flow's rules, slow corner alone) with a design slew limit of 288 ps: 670 nets over it, 600 of them feeder links, worst bank 1's result_valid[0] link at 1282 ps at the bank pin, which the bank views do not limit"
+eco_rep_58,occ_top,detailed route,6589cbf,,,,,,,"probe: 675 repeaters on the 670 nets of ext_slew_58 on the routed database; legalized within 6 um; the incremental global route on the detailed routes ran in maze rounds for over 30 minutes and was stopped"
+grt_slew_58,occ_top,global route,6589cbf,2.2,0,,0,,,"probe: top_route_58's global route with repeaters on the 359 links over 288 ps there (364 repeaters); global-route slews 0.44 to 1.0 of the extraction's (median 0.75) over the 652 links that ext_slew_58 read over 288 ps"
+top_route_60,occ_top,detailed route,da2c85a,2.2,0,5.0,0,16749,,"815 repeaters on the 810 links over 160 ps on the global route, beside the banks' pin edge; global route clean, 557 delay cells; detailed route 54036 / 27107 / 23395 / 16749 markers after rounds 0 to 3 (top_route_58: 24043 / 5973 / 5476 / 906), M7 87580 um after round 1 against 46713; stopped"
+top_route_61,occ_top,global route,before ed9388c,,,,,,,"repeaters 3 um into the spine in two columns, each insertion routed at once on the global-route parasitics; the 483rd insertion's route ran in maze rounds for over ten minutes; stopped"
+top_route_62,occ_top,detailed route,ed9388c,2.2,0,5.1,0,25469,,"815 repeaters in four lanes 2 to 8 um off the banks, their nets routed together with layers by resistance; global route clean (incremental route after repair 239 s), 580 delay cells; detailed route 57356 / 29375 / 25469 markers after rounds 0 to 2, M7 89435 um and 2272 M7 shorts after round 1; stopped in round 3"
+grt_layers_ra,occ_top,global route,ed9388c,,,,,,,"probe on top_route_58's global route: the 815 repeaters of top_route_62 with their nets routed by resistance; guides on M6 54660 -> 92536 um and on M7 43571 -> 101459 um"
+grt_layers_plain,occ_top,global route,73aad3b,,,,,,,"probe as grt_layers_ra with the repeaters' nets routed by congestion: M6 55045 um, M7 56568 um"
+top_route_63,occ_top,detailed route,73aad3b,2.2,0,5.1,0,13084,,"the 815 repeaters of top_route_62 with their nets routed together by congestion, every other route by resistance; global route clean (incremental route after repair 373 s), 587 delay cells; detailed route 44212 / 19546 / 18661 / 13084 markers after rounds 0 to 3, M7 78652 um after round 0; stopped; flow reverted to the fifth pass (4301b47)"

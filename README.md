@@ -180,7 +180,15 @@ Each miss stands in `signoff/pending` with its figure. In short:
   below. Cutting the spine's capacity and blocking the die's margins put
   30% of the links' length on M7 (13% before) but left overflow after 40
   rounds and more slew misses; leaving the bank's output links to repair
-  stalled the global route (top_route_59). Neither is in the flow.
+  stalled the global route (top_route_59). Repeaters on the 810 links
+  over half the slew limit on the global route, in the spine where the
+  route runs (DR-44), kept the global route clean, but the detailed route
+  did not converge: 16,749 markers after round 3 with the repeaters beside
+  the banks' pin edge (top_route_60, against 906 without them), 25,469
+  after round 2 with them spread over four lanes (top_route_62), and
+  13,084 after round 3 with their nets' layers assigned by congestion
+  (top_route_63; `runs/top_route.rst`, section 19). None of these is in
+  the flow.
 - Timing of the routed top (top_route_58, sign-off top_r7): setup misses
   by 4.3 ps at SS on one endpoint (the core reset into a release-arbiter
   data register) and hold by 2.4 ps at FF on five (bank 0's release data
@@ -193,7 +201,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   buffers of those links, driven by the bank's BUFx4f or by a strip-end
   buffer over up to 274 um of M2 to M5 (DR-38, DR-42). A stronger output
   buffer in the bank needs the bank built and signed off again, and does
-  not help the wire's own delay.
+  not help the wire's own delay. The check cannot see the result links
+  into the banks, because the bank's Liberty views give its input pins no
+  slew limit: an extraction of the routed layout (the flow's rules, SS)
+  reads 670 nets over 288 ps, up to 1.282 ns at bank 1's result_valid[0]
+  (probe ext_slew_58, DR-44). Flat timing shows those edges as setup.
 - Flat timing on the fifth pass (flat_r5): setup -400.1 ps at SS on bank
   1's result inputs, where the bank's first cell (a hold buffer) takes
   917.7 ps behind a link of 74 fF of low metal, -9.3 ps on result_1 and
