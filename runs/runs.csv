@@ -162,3 +162,4 @@ top_route_62,occ_top,detailed route,ed9388c,2.2,0,5.1,0,25469,,"815 repeaters in
 grt_layers_ra,occ_top,global route,ed9388c,,,,,,,"probe on top_route_58's global route: the 815 repeaters of top_route_62 with their nets routed by resistance; guides on M6 54660 -> 92536 um and on M7 43571 -> 101459 um"
 grt_layers_plain,occ_top,global route,73aad3b,,,,,,,"probe as grt_layers_ra with the repeaters' nets routed by congestion: M6 55045 um, M7 56568 um"
 top_route_63,occ_top,detailed route,73aad3b,2.2,0,5.1,0,13084,,"the 815 repeaters of top_route_62 with their nets routed together by congestion, every other route by resistance; global route clean (incremental route after repair 373 s), 587 delay cells; detailed route 44212 / 19546 / 18661 / 13084 markers after rounds 0 to 3, M7 78652 um after round 0; stopped; flow reverted to the fifth pass (4301b47)"
+ci_ddadf68,both,ci,ddadf68,,,,,,,".ci/run (make ci) in a fresh worktree with an empty build and an empty HOME: exit 0 in about 15 minutes; XCHECK PASS and the fault copy detected, signoff --only lock,design,bench,coverage,mutants SIGNOFF PARTIAL at both levels (lock not applicable outside the main checkout), bank flow to global placement with its checks, --early at both levels, route counts pass and the first pass's plan fails"
