@@ -75,7 +75,7 @@ TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.t
                         flow/occ_top/clock_tree.tcl \
                         flow/occ_top/hold_repair.tcl flow/occ_top/insert.tcl flow/occ_top/report.tcl \
                         flow/occ_top/detail_route.tcl
-TOP_ECO_INPUTS       := flow/occ_top/eco.tcl flow/lib/vt_swaps.tcl flow/lib/names.tcl \
+TOP_ECO_INPUTS       := flow/occ_top/eco.tcl flow/occ_top/swaps.tcl flow/lib/vt_swaps.tcl flow/lib/names.tcl \
                         constraints/occ_top.sdc
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
 

@@ -6,7 +6,9 @@
 # Each step runs in a session with one corner loaded, because with both
 # loaded the divided clock takes the slow latency up to its divider at FF
 # too, and the timer then shows hold misses that sign-off does not.
-#   setup  SS  extract the routed wires, speed up paths that miss setup
+#   setup  SS  extract the routed wires, slow the partition clock feeds,
+#              speed up paths that miss setup and then the registers that
+#              still do
 #   hold   FF  slow down paths under the hold margin, sparing the cells of
 #              the setup step
 #   apply  SS  make every swap on a fresh copy, repair hold at SS, check
@@ -23,6 +25,7 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. lib names.tcl]
 source [file join [file dirname [info script]] .. lib vt_swaps.tcl]
+source [file join [file dirname [info script]] swaps.tcl]
 
 set step    $::env(ECO_STEP)
 set spef    $::env(RESULTS_DIR)/5_4_eco.spef
@@ -48,7 +51,14 @@ puts [format "eco: %s step, setup %.1f ps, hold %.1f ps before" $step [slack max
 
 switch $step {
   setup {
-    set swaps [setup_swaps]
+    # The banks' earliest registers lead the spine's latest by 136.9 ps at
+    # SS (454.2 and 591.1 ps in flat run flat_r5), over the 100 ps of skew
+    # through the hierarchy. The slowest flavour on each partition's own
+    # clock feed moves its registers about 39 ps later.
+    set swaps [partition_clock_swaps]
+    puts "eco: [llength $swaps] partition clock feed swaps"
+    lappend swaps {*}[setup_swaps]
+    lappend swaps {*}[capture_register_swaps]
   }
   hold {
     apply_swaps ${results}_setup.txt

@@ -1,0 +1,87 @@
+# ============================================================================
+# swaps.tcl
+# Threshold-voltage swaps of the top alone
+# ============================================================================
+
+# Uses the flavour steps and swap_record of vt_swaps.tcl.
+
+# ----------------------------------------------------------------------------
+# Partition clock feeds
+# ----------------------------------------------------------------------------
+
+# Cells that carry the clock to one partition pin alone, from the pin back
+# to the first net with other loads
+proc partition_clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+          break
+        }
+        lappend cells $driver
+        set inputs [lmap other [$driver getITerms] {
+          if {![$other isInputSignal]} { continue }
+          set other
+        }]
+        if {[llength $inputs] != 1} {
+          break
+        }
+        set net [[lindex $inputs 0] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# Every feed cell goes to its slowest flavour.
+proc partition_clock_swaps {} {
+  set swaps {}
+  foreach inst [partition_clock_cells] {
+    while {[set next [slower_master [$inst getMaster]]] ne ""} {
+      lappend swaps [swap_record $inst $next]
+    }
+  }
+  return $swaps
+}
+
+# ----------------------------------------------------------------------------
+# Capture registers
+# ----------------------------------------------------------------------------
+
+# A register that still misses setup once its data path has no faster cell
+# left takes the faster flavour itself, for its shorter setup time. Its
+# hold is judged in the next step at the fast corner.
+proc capture_register_swaps {} {
+  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  # A swap invalidates the path ends, so their pins are taken first.
+  set pins [lmap end $ends {get_property $end endpoint}]
+  set swaps {}
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set next [faster_master [$inst getMaster]]
+    if {$next ne ""} {
+      lappend swaps [swap_record $inst $next]
+    }
+  }
+  return $swaps
+}
