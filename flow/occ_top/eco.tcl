@@ -7,8 +7,8 @@
 # loaded the divided clock takes the slow latency up to its divider at FF
 # too, and the timer then shows hold misses that sign-off does not.
 #   setup  SS  extract the routed wires, slow the partition clock feeds,
-#              speed up paths that miss setup and then the registers that
-#              still do
+#              speed up paths that miss setup, then the registers that still
+#              do, and last delay their clock leaf
 #   hold   FF  slow down paths under the hold margin, sparing the cells of
 #              the setup step
 #   apply  SS  make every swap on a fresh copy, repair hold at SS, check
@@ -18,10 +18,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. lib names.tcl]
 source [file join [file dirname [info script]] .. lib vt_swaps.tcl]
@@ -37,6 +33,14 @@ if {$step eq "setup"} {
   write_spef $spef
 }
 read_spef $spef
+
+# The port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read on the extracted wires, as in sign-off. Read
+# before the parasitics, they took another register and put the core
+# reset's paths 21 ps under sign-off's figure.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 proc slack {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
@@ -59,6 +63,7 @@ switch $step {
     puts "eco: [llength $swaps] partition clock feed swaps"
     lappend swaps {*}[setup_swaps]
     lappend swaps {*}[capture_register_swaps]
+    lappend swaps {*}[capture_leaf_swaps]
   }
   hold {
     apply_swaps ${results}_setup.txt

@@ -85,3 +85,43 @@ proc capture_register_swaps {} {
   }
   return $swaps
 }
+
+# The last resort delays the clock buffer that drives such a register. The
+# swap stays if the register gains, the worst setup slack does not fall and
+# hold at this corner stays met. Hold at FF is judged in the next step.
+proc capture_leaf_swaps {} {
+  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  set pins [lmap end $ends {get_property $end endpoint}]
+  set swaps {}
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} {
+      continue
+    }
+    set leaf ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || [set next [slower_master [$leaf getMaster]]] eq ""} {
+      continue
+    }
+    set setup  [sta::worst_slack_cmd max]
+    set hold   [sta::worst_slack_cmd min]
+    set before [get_property $pin slack_max]
+    set from   [$leaf getMaster]
+    $leaf swapMaster $next
+    set kept [expr {[get_property $pin slack_max] > $before && [sta::worst_slack_cmd max] >= $setup \
+      && [sta::worst_slack_cmd min] >= min($hold, 0.0)}]
+    $leaf swapMaster $from
+    if {$kept} {
+      lappend swaps [swap_record $leaf $next]
+    }
+  }
+  return $swaps
+}
