@@ -112,10 +112,11 @@ bank-sources: $(TOP_FLOORPLAN_ODB)
 
 # Every stage and check runs, whatever the verdict of the one before, and
 # the target fails if any of them failed. A level that stops before GDS
-# still leaves the other level's build and sign-off to run.
+# still leaves the other level's build and sign-off to run. The bank is
+# built through its views, on which the top is synthesised and placed.
 signoff:
 	rc=0; \
-	$(MAKE) bank-final || rc=1; \
+	$(MAKE) bank-views || rc=1; \
 	$(MAKE) top-final || rc=1; \
 	$(MAKE) xcheck || rc=1; \
 	$(MAKE) scan-shift-bank || rc=1; \

@@ -214,15 +214,16 @@ $(TOP_DRT_ODB): $(TOP_GRT_ODB)
 # ECO
 # ----------------------------------------------------------------------------
 
-# Threshold-voltage swaps in three sessions of one corner each (eco.tcl).
-# Each reads the detailed router's copy, so that a rerun starts from the
-# same database.
+# Threshold-voltage swaps in four sessions of one corner and one mode each
+# (eco.tcl). Each reads the detailed router's copy, so that a rerun starts
+# from the same database.
 top-eco: $(TOP_ROUTED_ODB)
 
 $(TOP_ROUTED_ODB): $(TOP_STAMPS)/eco.sha
-	for step in setup:slow hold:fast apply:slow; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$${step%:*} \
-	    ECO_STEP=$${step%:*} CORNERS=$${step#*:} || exit 1; \
+	for step in setup:slow:func hold:fast:func shift_hold:fast:shift apply:slow:func; do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$1 \
+	    ECO_STEP=$$1 CORNERS=$$2 SIGNOFF_MODE=$$3 || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -6,18 +6,29 @@
 # Each step runs in a session with one corner loaded, because with both
 # loaded the divided clock takes the slow latency up to its divider at FF
 # too, and the timer then shows hold misses that sign-off does not.
-#   setup  SS  extract the routed wires, slow the partition clock feeds,
-#              speed up paths that miss setup, then the registers that still
-#              do, and last delay their clock leaf
-#   hold   FF  slow down paths under the hold margin, sparing the cells of
-#              the setup step
-#   apply  SS  make every swap on a fresh copy, repair hold at SS, check
-#              setup and write the database
+#   setup       SS  extract the routed wires, slow the partition clock
+#                   feeds, speed up paths that miss setup, then the
+#                   registers that still do, and last delay their clock leaf
+#   hold        FF  slow down paths under the hold margin, sparing the
+#                   cells of the setup step
+#   shift_hold  FF  the same in shift mode, where the port budgets count
+#                   from another register
+#   apply       SS  make every swap on a fresh copy, repair hold at SS,
+#                   check setup and write the database
 # Extraction rewrites the wires in memory (bank run bank_route_05), so only
 # the apply step, which reads the SPEF instead, writes a database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route.sdc
+
+# The shift session starts from no constraints, because the route stage's
+# SDC defines axi_clk and budgets the AXI ports on it, and shift mode's
+# constraints cannot replace an input delay with a reference pin.
+set sdc 5_route.sdc
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+  set sdc 5_4_eco_shift.sdc
+  close [open $::env(RESULTS_DIR)/$sdc w]
+}
+load_design 5_route_drt.odb $sdc
 
 source [file join [file dirname [info script]] .. lib names.tcl]
 source [file join [file dirname [info script]] .. lib vt_swaps.tcl]
@@ -65,8 +76,12 @@ switch $step {
     lappend swaps {*}[capture_register_swaps]
     lappend swaps {*}[capture_leaf_swaps]
   }
-  hold {
+  hold -
+  shift_hold {
     apply_swaps ${results}_setup.txt
+    if {$step eq "shift_hold"} {
+      apply_swaps ${results}_hold.txt
+    }
     set keep {}
     foreach swap [split [string trim [read [set file [open ${results}_setup.txt]]]] \n] {
       dict set keep [lindex $swap 0] 1
@@ -77,6 +92,7 @@ switch $step {
   apply {
     apply_swaps ${results}_setup.txt
     apply_swaps ${results}_hold.txt
+    apply_swaps ${results}_shift_hold.txt
     set swaps [hold_swaps $::env(ECO_HOLD_MARGIN)]
   }
 }
@@ -89,14 +105,14 @@ write_swaps $swaps ${results}_$step.txt
 set setup [slack max]
 set hold  [slack min]
 puts [format "eco: %s step, %d swaps, setup %.1f ps, hold %.1f ps after" $step [llength $swaps] $setup $hold]
-report_checks -path_delay [expr {$step eq "hold" ? "min" : "max"}] -group_path_count 5 \
+report_checks -path_delay [expr {$step in {hold shift_hold} ? "min" : "max"}] -group_path_count 5 \
   -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$step.rpt
 
 # Swaps cannot slow a path whose cells are already at the slowest flavour.
 # A hold miss left here is written to the report and stays for sign-off to
 # judge, so that the layout is still finished and measured.
 if {$hold < 0} {
-  set corner [expr {$step eq "hold" ? "FF" : "SS"}]
+  set corner [expr {$step in {hold shift_hold} ? "FF" : "SS"}]
   set left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1]]
   utl::warn FLW 873 [format "eco: hold still negative at %s on %d endpoints, worst %.1f ps" \
