@@ -59,39 +59,11 @@ foreach bank $banks {
   read_spef -path $bank [need_file $bank_out/parasitics/$corner.spef]
 }
 
-# First cell pins behind a partition's clock pin
-proc partition_clock_loads {bank} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets $bank/clk]] {
-    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$bank/clk"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# The port budgets count from the mean clock arrival of the spine's
-# registers, as in the top's own sessions, where each bank is a view. With
-# the banks flattened, at_mean_arrival would average over their registers
-# too and move the reference about 38 ps earlier at FF, so the banks' clock
-# is cut while the constraints are read.
-set bank_clock_loads {}
-foreach bank $banks {
-  lappend bank_clock_loads {*}[partition_clock_loads $bank]
-}
-if {[llength $bank_clock_loads] < [llength $banks]} {
+source [file join [file dirname [info script]] sta_procs.tcl]
+if {[read_top_constraints $banks] == 0} {
   puts "FLAT FAIL: no cell pin found behind a bank's clock pin"
   exit 1
 }
-set ::clock_tree_built 1
-set_disable_timing $bank_clock_loads
-source constraints/occ_top.sdc
-unset_disable_timing $bank_clock_loads
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts "flat: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
-}
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] sta_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Scan enable in shift mode

@@ -1,7 +1,48 @@
 # ============================================================================
 # sta_procs.tcl
-# Scan-enable trace and boundary slack search
+# Constraints, scan-enable trace and boundary slack search
 # ============================================================================
+
+# First cell pins behind a partition's clock pin: the cells inside a flat
+# bank, or the clock pin of a bank's view
+proc partition_clock_loads {bank} {
+  if {![get_property [get_cells $bank] is_hierarchical]} {
+    return [get_pins $bank/clk]
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $bank/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The port budgets count from the mean clock arrival of the spine's
+# registers, as in sign-off's sessions of the top, where each bank is a
+# block. With the banks flattened, at_mean_arrival would average over their
+# registers too and move the reference about 38 ps earlier at FF, so the
+# banks' clock is cut while the constraints are read. Returns the number of
+# pins cut, 0 when a bank had none.
+proc read_top_constraints {banks} {
+  set loads {}
+  foreach bank $banks {
+    set pins [partition_clock_loads $bank]
+    if {[llength $pins] == 0} {
+      return 0
+    }
+    lappend loads {*}$pins
+  }
+  set ::clock_tree_built 1
+  set_disable_timing $loads
+  uplevel #0 [list source constraints/occ_top.sdc]
+  unset_disable_timing $loads
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+  }
+  return [llength $loads]
+}
 
 # OpenSTA drops the rising CLK to GCLK arc of an ICG cell whose SE pin is
 # held at 1, so with scan_en held at the port every register behind a clock

@@ -90,10 +90,10 @@ if {$model eq "flat"} {
   }
 }
 
-set ::clock_tree_built 1
-source constraints/occ_top.sdc
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] sta_procs.tcl]
+if {[read_top_constraints $banks] == 0} {
+  fail "no cell pin found behind a bank's clock pin"
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable in shift mode

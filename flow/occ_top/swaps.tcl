@@ -62,22 +62,30 @@ proc partition_clock_swaps {} {
 # Capture registers
 # ----------------------------------------------------------------------------
 
-# A register that still misses setup once its data path has no faster cell
-# left takes the faster flavour itself, for its shorter setup time. Its
-# hold is judged in the next step at the fast corner.
-proc capture_register_swaps {} {
+# Data pins that miss setup, each with its register
+proc setup_miss_registers {} {
   set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
   # A swap invalidates the path ends, so their pins are taken first.
   set pins [lmap end $ends {get_property $end endpoint}]
-  set swaps {}
+  set found {}
   foreach pin $pins {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $pin $inst
     }
+  }
+  return $found
+}
+
+# A register that still misses setup once its data path has no faster cell
+# left takes the faster flavour itself, for its shorter setup time. Its
+# hold is judged in the next step at the fast corner.
+proc capture_register_swaps {} {
+  set swaps {}
+  foreach {pin inst} [setup_miss_registers] {
     set next [faster_master [$inst getMaster]]
     if {$next ne ""} {
       lappend swaps [swap_record $inst $next]
@@ -90,14 +98,8 @@ proc capture_register_swaps {} {
 # swap stays if the register gains, the worst setup slack does not fall and
 # hold at this corner stays met. Hold at FF is judged in the next step.
 proc capture_leaf_swaps {} {
-  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-  set pins [lmap end $ends {get_property $end endpoint}]
   set swaps {}
-  foreach pin $pins {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach {pin register} [setup_miss_registers] {
     set clock [$register findITerm CLK]
     if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} {
       continue
