@@ -351,4 +351,20 @@ DR-44  the links are do-not-touch, so no repair  serious   tried: 815 repeaters 
        ext_slew_58), the edge behind flat_r5's             after round 3, 906 without repeaters);
        setup miss                                          reverted (4301b47). Not done: a slew
                                                            limit on the views' inputs
+DR-45  the banks' earliest registers led the     serious   the ECO's first step puts every cell    fixed: flat run flat_r7 (98.1 ps at
+       spine's latest by 136.9 ps at SS (454.2             that carries the clock to one           SS, 90.4 ps at FF); probes
+       and 591.1 ps, flat_r5): the tree put the            partition pin alone at its slowest      flat_skew_s1, flat_skew_s2
+       partition pins at 221.6 to 239.9 ps                 flavour, 38.8 ps later at SS
+                                                           (flow/occ_top/swaps.tcl)
+DR-46  flat timing counted the port budgets      minor     the banks' clock is cut while the       fixed: flat_r7's reference registers
+       from the mean over every register, the              constraints are read, so the mean is    in func mode are sign-off top_r10's;
+       banks' too, 38 ps earlier at FF than the            the spine's, as in the top's sessions   its FF hold passes
+       top's sessions: hold -24.7 ps at FF on              (scripts/flat_timing.tcl)
+       the result ports, which sign-off met
+DR-47  the ECO read its constraints before the   serious   the ECO reads them on the extracted     fixed: sign-off top_r10 meets setup
+       parasitics, so its budget reference was             wires, delays the clock leaf of a       and hold; probe order_58 reads
+       another register: it read the core                  register that still misses, and has a   -0.99 ps as sign-off did
+       reset's path at -22.5 ps where sign-off             hold step in shift mode
+       read -1.0 ps, and it never timed hold in
+       shift mode
 =====  ========================================  ========  ======================================  ==================================

@@ -22,10 +22,10 @@ Its ports, words and registers are specified in Puttalam-OCC Interface.
 clk is the L1 clock of the streaming multiprocessor at 1.0 GHz, so releases
 land in the L1 staging buffer without a crossing. It enters on the north edge
 at the spine. The plan clocks the block's port registers 450 ps after the
-clk pin at the slow corner; on the layout of run top_route_58 the mean clock
-arrival at the registers on clk is 503.0 ps at SS (sign-off run top_r7). The
-budgets of section 3 count from that mean, so the chip's tree should clock
-the flops that talk to the block at the same time.
+clk pin at the slow corner; on the layout of run top_route_58 with its closing
+ECO the mean clock arrival at the registers on clk is 503.0 ps at SS (sign-off
+run top_r10). The budgets of section 3 count from that mean, so the chip's
+tree should clock the flops that talk to the block at the same time.
 
 axi_clk is made inside the block and is not a port. The AXI master must derive
 its clock or clock enable from axi_phase, which is high in every clk cycle
@@ -91,8 +91,8 @@ keeps one M7 strap pair only, the one nearest the middle of the partition's
 M6 supply pins, which gives the partition's analysis 119 feed points a
 rail. The spine's own M7 pair runs in its north half only, where the clock
 tree's delay buffers sit. The chip's drop to the bumps is not included.
-The top reads 1.50% on VDD and 1.66% on VSS (sign-off run top_r7), and the
-partition 0.481% (sign-off run bank_r18).
+The top reads 1.50% on VDD and 1.66% on VSS (sign-off runs top_r7 and
+top_r10), and the partition 0.481% (sign-off run bank_r18).
 
 5 Hand-off views
 ================
@@ -123,16 +123,13 @@ generated from the flat timing of both levels.
 Sign-off times occ_top with each bank copy as its Liberty view, which
 checks every input against a sharp edge. The comparison with flat timing
 at the bank boundary is given in Puttalam-OCC Bank View Accuracy (`make
-view-boundary`, run view_r4 on sign-off runs top_r6 and bank_r18). The
-clock-to-output arcs of the views lie within 2.7 ps of flat timing for the
-late edge and up to 16.8 ps later for the early edge, so hold at the top
-is read a few ps too well. At the inputs the
-views are far too kind where the top drives a bank pin over a long wire:
-on bank 1's result_0 inputs the view reads setup +14.3 ps at SS where
-flat timing reads -400.1 ps, because the edge at the pin takes 1,282 ps
-and the bank's first cell is slow behind it (run view_r5 on sign-off runs
-top_r7 and bank_r18, against flat run flat_r5). The chip must therefore
-judge the bank boundary by flat timing, not by the views.
+view-boundary`, run view_r8 on sign-off runs top_r10 and bank_r18, against
+flat run flat_r8). The clock-to-output arcs of the views lie close to flat
+timing, as given there. At the inputs the views are far too kind where the
+top drives a bank pin over a long wire: on bank 1's result_0 inputs the view
+reads setup +45.5 ps at SS where flat timing reads -368.2 ps, because the
+edge at the pin takes 1,283 ps and the bank's first cell is slow behind it.
+The chip must therefore judge the bank boundary by flat timing, not by the views.
 
 6 Scan
 ======

@@ -438,6 +438,15 @@ registers at 506.5 to 591.1 ps at SS, within the limit, the bank registers
 at 454.2 to 526.6 ps, and the skew through both levels at 136.9 ps at SS
 and 98.6 ps at FF.
 
+The closing ECO on that layout moves the partition clock pins later. Every
+cell that carries the clock to one partition pin alone takes its slowest
+threshold-voltage flavour on the routed database, which changes no wire. The
+flat run (sign-off runs top_r10 and bank_r18, flat run flat_r7) then puts the
+partition pins at 259.6 to 266.5 ps and the bank registers at 493.0 to 553.9
+ps at SS, and reads the skew through both levels at 98.1 ps at SS and 90.4 ps
+at FF. The pins sit about 60 ps after the plan's 200 ps, which leaves the
+latest bank register 41 ps under the insertion limit.
+
 7.3 Resets
 ----------
 

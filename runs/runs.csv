@@ -163,3 +163,19 @@ grt_layers_ra,occ_top,global route,ed9388c,,,,,,,"probe on top_route_58's global
 grt_layers_plain,occ_top,global route,73aad3b,,,,,,,"probe as grt_layers_ra with the repeaters' nets routed by congestion: M6 55045 um, M7 56568 um"
 top_route_63,occ_top,detailed route,73aad3b,2.2,0,5.1,0,13084,,"the 815 repeaters of top_route_62 with their nets routed together by congestion, every other route by resistance; global route clean (incremental route after repair 373 s), 587 delay cells; detailed route 44212 / 19546 / 18661 / 13084 markers after rounds 0 to 3, M7 78652 um after round 0; stopped; flow reverted to the fifth pass (4301b47)"
 ci_ddadf68,both,ci,ddadf68,,,,,,,".ci/run (make ci) in a fresh worktree with an empty build and an empty HOME: exit 0 in about 15 minutes; XCHECK PASS and the fault copy detected, signoff --only lock,design,bench,coverage,mutants SIGNOFF PARTIAL at both levels (lock not applicable outside the main checkout), bank flow to global placement with its checks, --early at both levels, route counts pass and the first pass's plan fails"
+flat_skew_s1,both,flat timing,d9ae3bf,-368.2,-1511.5,-18.3,,,,"probe: scripts/flat_timing.tcl on top_r7 and bank_r18 with the ten cells that feed one partition clock pin alone swapped to RVT (replace_cell): skew 98.1 ps SS, 86.1 ps FF (136.9 and 98.6 without); bank registers from 493.0 ps at SS (454.2); hold -18.3 ps at FF func on the result ports' inputs"
+flat_skew_s2,both,flat timing,d9ae3bf,-368.2,-1511.5,-1.6,,,,"probe as flat_skew_s1 with three cells of release entry 0's clock branch of bank 1 also swapped to SLVT: skew 80.5 ps SS; with the banks' clock cut while the SDC is read (the reference of 36809a7's flat script), hold +0.1 ps FF func, -1.6 ps FF shift, +7.4 ps SS shift"
+top_eco_58a,occ_top,eco,before 36809a7,-16.6,,-0.4,,,,"trial ECO on top_route_58: partition feed swaps, then a walk of five cells up the capture clock of each setup miss; 13 leaves and both pads of the release output clock slowed, hold -22.6 ps at SS on 95 endpoints, the hold step slowed 594 cells (FF -0.4 ps on 2), setup -16.6 ps at apply; not committed"
+top_eco_58b,occ_top,eco,36809a7,-22.5,,2.4,,,,"ECO on top_route_58 with the partition feed swaps and faster capture registers (505 swaps, 22 of them registers); the ECO's own reading of setup -22.5 ps on the core reset's paths, hold at FF -4.1 to +2.4 ps with 32 swaps"
+top_r8,occ_top,sign-off,36809a7,-1.0,-1.0,,,,,"signoff run on top_eco_58b, stopped during DRC and mutants: setup -1.0 ps at SS on one endpoint (rst_n to u_release_arb/rel_data[26]), hold met at every corner and mode, electrical as top_r7"
+order_58,occ_top,eco,36809a7,-1.0,,,,,,"probe: top_eco_58b's database with the constraints read after the SPEF: setup -0.99 ps at SS, sign-off's figure (the ECO read -22.5 ps with the constraints read first)"
+regswap_58,occ_top,eco,36809a7,,,,,,,"probe on the ECO database with the partition feed swaps alone (before 36809a7): each of the 25 failing rel_data registers to SLVT gains 3.2 to 3.5 ps of setup"
+top_eco_58c,occ_top,eco,2659170,0.0,,4.7,,,,"ECO with the constraints read on the extracted wires: setup -40.7 ps to 0.0 ps with 326 swaps (rel_data[26] to SLVT, its leaf clkbuf_4_7_0 to RVT), hold at FF -4.1 to +4.7 ps with 33 swaps"
+top_r9,occ_top,sign-off,2659170,0.26,0,4.66,,0,5596.0,"signoff run on top_eco_58c: SIGNOFF FAIL, 27 passed; setup +0.26 ps SS, hold +4.66 ps FF, every slack item met, failed only on the pending row of the slack (removed in 0556935); electrical open (279 slew misses)"
+flat_r6,both,flat timing,2659170,-368.2,-1511.5,-3.5,,,,"scripts/flat_timing.tcl on top_r9 and bank_r18: skew 98.1 ps SS, 90.4 ps FF; partition pins 259.6 to 266.5 ps SS; SS shift and FF func pass; setup -368.2 ps SS func (bank 1's result_0 inputs); hold -3.5 ps at FF shift (result port 1's valid input)"
+top_eco_58d,occ_top,eco,a7d5713,0.0,,4.7,,,,"ECO with a fourth step for hold at FF in shift mode: -5.4 ps to +0.6 ps with 2 swaps (input1092, hold_pad_40); setup and func hold as top_eco_58c"
+flat_r7,both,flat timing,a7d5713,-368.2,-1511.5,-0.5,,,,"scripts/flat_timing.tcl on top_r10 and bank_r18 (make flat-timing FLAT_OUT=build/flat_r7): every register timed; skew 98.1 ps SS, 90.4 ps FF; setup -368.2 ps SS func, +10.1 ps FF func; hold +18.3 SS func, +7.4 SS shift, +0.1 FF func, -0.5 ps FF shift (result port 1's capture_data[61]); insertion and budget tables regenerated, both checks and their faults pass"
+cell_mix_58d,both,cell mix,a7d5713,,,,,,,"make cell-mix on bank_route_09 and top_eco_58d: hold buffers 0.77% bank, 1.17% top (914 cells); SLVT 25.23% bank, 14.78% top (5,392 cells)"
+top_r10,occ_top,sign-off,a7d5713,0.26,0,4.66,,0,5596.0,"signoff run --record on top_eco_58d from a second checkout (lock compared): SIGNOFF OPEN, 28 passed, open: electrical (279 slew misses at SS, worst 1.105 ns, on its pending row); slack passes at every corner and mode (setup +0.26 ps SS on a result port's skid gate enable, hold +4.66 ps FF, bank 3's result credit); routing, DRC, LVS, IR (1.66%), clocks (port skew 47.6 ps), levels pass; power 157.5 mW; 114,367 cells over both levels"
+flat_r8,both,flat timing,e8727e6,-368.2,-1511.5,-0.5,,,,"scripts/flat_timing.tcl with the constraints read through read_top_constraints (scripts/sta_procs.tcl), on top_r10 and bank_r18: reports identical to flat_r7"
+view_r6,both,view accuracy,a7d5713,,,,,,,"make view-boundary on top_r10 against flat_r7: all eight sessions finished (the FF shift flat session too), but the compare failed: the view script's flat session still took the budget reference over every register (scan_in setup at SS 24.6 ps against the flat run's 12.0 ps); fixed in e8727e6"

@@ -26,10 +26,10 @@ occ_top,core_area_um2,50330.5
 occ_top,die_area_um2,51309.6
 occ_top,excepted_endpoints,0
 occ_top,exceptions,4
-occ_top,hold_slack_ns,-0.002426
+occ_top,hold_slack_ns,0.004661
 occ_top,period_ns,1
-occ_top,power_mw,157.552
-occ_top,setup_slack_ns,-0.004293
+occ_top,power_mw,157.547
+occ_top,setup_slack_ns,0.000261
 occ_top,synth_cells,31110
 occ_top,timed_endpoints,30242
 occ_top,wire_length_um,493902

@@ -31,30 +31,30 @@ partition of 95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2), and
 
 The design as a whole is **not signed off**. `signoff run
 signoff/occ_top.toml` on run top_route_58 (the fifth pass, placed on
-bank_route_09's views with the flow of commit f7f541e) ends SIGNOFF FAIL
-with 26 checks passed (sign-off top_r7): routing, DRC, LVS, clocks, levels
-and now IR drop pass, and slack and electrical stay open on their pending
-rows (`runs/top_route.rst`, section 18). The IR check failed only because
-its pending row still stood; the row is removed.
+bank_route_09's views) with the closing ECO of commit a7d5713 ends SIGNOFF
+OPEN with 28 checks passed (sign-off top_r10): routing, DRC, LVS, IR drop,
+clocks, levels and now slack pass, and electrical stays open on its pending
+row (`runs/top_route.rst`, sections 18 and 20).
 
-The fifth pass keeps the spine's M7 strap pair in the north half of the
-spine, where the clock tree's delay buffers had been fed by M5 alone: the
-top's drop fell from 2.93% and 3.00% to 1.50% on VDD and 1.66% on VSS
-against 2.4%. The routed layout misses setup by 4.3 ps at SS on one
-endpoint and hold by 2.4 ps at FF on five (56.2 and 10.7 ps in the fourth
-pass), and 279 pins miss slew, at the strip-end buffers of the links that
-should cross a bank on M7. The global route takes most of those links up
-the spine and along the strips on M2 to M5 instead, even when they are
-routed alone (section 18.1), so a strip-end buffer or the bank's output
-buffer drives up to 274 um of low metal. Flat timing on the pair (sign-off
-runs top_r7 and bank_r18, run flat_r5) times every register and meets
-every insertion limit (spine clk registers up to 591.1 ps at SS), but
-misses setup by 400.1 ps on bank 1's result inputs, where the bank's first
-cell takes 917.7 ps behind such a link, hold by up to 29.9 ps at FF, and the
-skew through the hierarchy at SS (136.9 ps; 98.6 ps at FF). The bank's
-Liberty views time those inputs with a sharp edge and read +14.3 ps there
-(the edge at the pin takes 1,282 ps), so sign-off of the top does not see
-the miss (`doc/view_boundary.rst`).
+The closing ECO changes threshold-voltage flavours only, so the routed
+wires stay as they are. It puts the cells that carry the clock to each
+partition pin alone at their slowest flavour, which moves the banks'
+registers 38.8 ps later at SS, and it reads its constraints on the
+extracted wires, as sign-off does. The top then meets setup (+0.3 ps at SS)
+and hold (+4.7 ps at FF, 2.4 ps short before). 279 pins still miss slew, at
+the strip-end buffers of the links that should cross a bank on M7. The
+global route takes most of those links up the spine and along the strips
+on M2 to M5 instead, even when they are routed alone (section 18.1), so a
+strip-end buffer or the bank's output buffer drives up to 274 um of low
+metal. Flat timing on the pair (sign-off runs top_r10 and bank_r18, run
+flat_r7) times every register, meets every insertion limit and the skew
+through the hierarchy (98.1 ps at SS, 90.4 ps at FF; 136.9 ps at SS before
+the ECO), and meets hold at SS and at FF in func. It misses setup by 368.2
+ps on bank 1's result inputs, where the bank's first cell is slow behind
+such a link, and hold by 0.5 ps at FF in shift mode on one result-port
+input. The bank's Liberty views time those inputs with a sharp edge and
+read +45.5 ps there (the edge at the pin takes 1,283 ps), so sign-off
+of the top does not see the miss (`doc/view_boundary.rst`).
 
 The RTL was frozen at commit fcac8f3 (result-queue depth 13). The one
 change since is the crossbar's shared data register of the south banks
@@ -87,20 +87,20 @@ design yet.
 | Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.481% VDD, 0.483% VSS (0.530% and 0.483% before the middle pair, bank_r17) | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,827 um2 | same run |
-| Top setup slack, SS, routed, extracted | at least 0 | -4.3 ps (1 endpoint); fourth pass -56.2 ps, third -16.5 ps, second -56.8 ps, first -340.2 ps | sign-off run top_r7 (top_route_58, flow of commit f7f541e); top_r6 (top_route_57); top_r4 (top_route_52); top_r3 (top_route_46); top_r1 (top_route_03) |
-| Top hold slack, FF, routed, extracted | at least 0 | -2.4 ps (5 endpoints); fourth pass -10.7 ps, third -9.3 ps, second -19.8 ps, first -292.0 ps | same runs |
+| Top setup slack, SS, routed, extracted | at least 0 | +0.3 ps; before the closing ECO -4.3 ps (1 endpoint), fourth pass -56.2 ps, third -16.5 ps, second -56.8 ps, first -340.2 ps | sign-off run top_r10 (top_route_58 with the ECO of commit a7d5713); top_r7 (top_route_58, flow of commit f7f541e); top_r6 (top_route_57); top_r4 (top_route_52); top_r3 (top_route_46); top_r1 (top_route_03) |
+| Top hold slack, FF, routed, extracted | at least 0 | +4.7 ps; before the closing ECO -2.4 ps (5 endpoints), fourth pass -10.7 ps, third -9.3 ps, second -19.8 ps, first -292.0 ps | same runs |
 | Top global-route overflow | 0 | 0 (12,095 in the first pass) | run top_route_58, commit f7f541e; run top_route_03 |
 | Top router markers, DRC, LVS shorts | 0 | 0, 0, 0 (third pass 5, 2, 1; second pass 24, 528, 4; first pass 19,844; 1,094; 166) | sign-off run top_r7 (top_route_58); top_r4; top_r3; top_r1 |
 | Top static IR drop | at most 2.4% | 1.50% VDD, 1.66% VSS (fourth pass 2.93% and 3.00% in the spine, third pass 3.69% and 3.81%) | sign-off run top_r7, `scripts/ir_regions.py`; top_r6; top_r4 |
-| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 503.0 ps on clk and 519.4 ps on axi_clk, port skew 47.6 ps, clock slew 24.4 ps | sign-off run top_r7 |
-| Top electrical (slew, capacitance) | no miss | 279 slew misses at SS, worst 1.105 ns against 0.32 ns, at the strip-end buffers of the links that should cross a bank (275 in top_r6, 152 in top_r4) | same run |
+| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 503.0 ps on clk and 519.4 ps on axi_clk, port skew 47.6 ps, clock slew 24.4 ps | sign-off run top_r10 |
+| Top electrical (slew, capacitance) | no miss | 279 slew misses at SS, worst 1.105 ns against 0.32 ns, at the strip-end buffers of the links that should cross a bank (275 in top_r6, 152 in top_r4) | sign-off runs top_r10 and top_r7 |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,310 um2, 1.231 | floorplan of run top_cts_28 |
-| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 221.6 to 239.9 ps, macro pins 473.2 to 496.5 ps, bank registers up to 526.6 ps, spine clk registers up to 591.1 ps, axi_clk registers up to 575.9 ps (SS); fourth pass up to 595.3 ps, first pass 913.1 ps | `scripts/flat_timing.tcl` on sign-off runs top_r7 and bank_r18 (flat_r5), `doc/insertion_delay.rst` |
-| Skew through the hierarchy, port registers in | at most 100 ps | 136.9 ps SS, 98.6 ps FF (fourth pass 144.4 and 105.7 ps, first pass 446.5 ps) | same runs |
-| Flat setup and hold, SS and FF, both modes | at least 0 | setup -400.1 ps SS func (bank 1's result inputs behind a link of low metal; -9.3 ps on result_1), -0.1 ps FF func; hold -21.3 ps SS shift, -24.7 ps FF func, -29.9 ps FF shift (result-port inputs); every register timed (fourth pass setup -253.8 ps, hold -29.9 ps) | same runs |
+| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 259.6 to 266.5 ps, macro pins 512.0 to 523.9 ps, bank registers up to 553.9 ps, spine clk registers up to 591.1 ps, axi_clk registers up to 575.9 ps (SS); before the closing ECO partition pins 221.6 to 239.9 ps, fourth pass up to 595.3 ps, first pass 913.1 ps | `scripts/flat_timing.tcl` on sign-off runs top_r10 and bank_r18 (flat_r7), `doc/insertion_delay.rst`; flat_r5 |
+| Skew through the hierarchy, port registers in | at most 100 ps | 98.1 ps SS, 90.4 ps FF (before the closing ECO 136.9 and 98.6 ps, fourth pass 144.4 and 105.7 ps, first pass 446.5 ps) | same runs |
+| Flat setup and hold, SS and FF, both modes | at least 0 | setup -368.2 ps SS func (bank 1's result inputs behind a link of low metal), +10.1 ps FF func; hold +18.3 ps SS func, +7.4 ps SS shift, +0.1 ps FF func, -0.5 ps FF shift (one result-port input); every register timed (before the closing ECO setup -400.1 ps, hold -29.9 ps) | same runs |
 | Routing counts, every region of the top | at most 80% of the tracks | 71.9% at most, in the channels (36.3% at the south mouth, bank links only) | `make route-counts` on the synthesised netlists, commit 849ac8f |
-| Hold buffers | under 8% of cell area | 0.77% bank, 1.17% top (914 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_09 and top_route_58 |
-| SLVT share of cells | at most 35% | 25.2% bank, 14.8% top | same runs |
+| Hold buffers | under 8% of cell area | 0.77% bank, 1.17% top (914 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_09 and top_route_58 with the ECO of commit a7d5713 |
+| SLVT share of cells | at most 35% | 25.2% bank, 14.8% top (5,392 cells) | same runs |
 | Channels between partitions | at most 12 um | 11.88 um spine, 11.34 um channels | floorplan check of run top_cts_12 |
 | Coverage, lines and branches | at least 90% | 99.7% and 99.6% top, 100% bank | `signoff --only coverage`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (both levels) | `signoff --only mutants`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
@@ -189,14 +189,13 @@ Each miss stands in `signoff/pending` with its figure. In short:
   13,084 after round 3 with their nets' layers assigned by congestion
   (top_route_63; `runs/top_route.rst`, section 19). None of these is in
   the flow.
-- Timing of the routed top (top_route_58, sign-off top_r7): setup misses
-  by 4.3 ps at SS on one endpoint (the core reset into a release-arbiter
-  data register) and hold by 2.4 ps at FF on five (bank 0's release data
-  into the release entries). The swaps on the routed database change
-  threshold voltage only; a post-route pass with delay cells and
-  incremental detailed routing was tried on the trial database of
-  top_route_53 and its detailed route grew to 611,219 markers in its first
-  round, so it is not in the flow.
+- Timing of the routed top is met since the closing ECO (sign-off
+  top_r10), but with +0.3 ps of setup at SS. The ECO changes threshold
+  voltage only; a post-route pass with delay cells and incremental detailed
+  routing was tried on the trial database of top_route_53 and its detailed
+  route grew to 611,219 markers in its first round, so it is not in the
+  flow. The partition clock pins now sit about 60 ps after the plan's 200
+  ps (259.6 to 266.5 ps at SS), which the skew limit needed.
 - Slew: 279 pins over 0.32 ns at SS, worst 1.105 ns, at the strip-end
   buffers of those links, driven by the bank's BUFx4f or by a strip-end
   buffer over up to 274 um of M2 to M5 (DR-38, DR-42). A stronger output
@@ -206,20 +205,24 @@ Each miss stands in `signoff/pending` with its figure. In short:
   slew limit: an extraction of the routed layout (the flow's rules, SS)
   reads 670 nets over 288 ps, up to 1.282 ns at bank 1's result_valid[0]
   (probe ext_slew_58, DR-44). Flat timing shows those edges as setup.
-- Flat timing on the fifth pass (flat_r5): setup -400.1 ps at SS on bank
-  1's result inputs, where the bank's first cell (a hold buffer) takes
-  917.7 ps behind a link of 74 fF of low metal, -9.3 ps on result_1 and
-  -0.1 ps at FF; hold -29.9 ps at FF on the result ports' inputs; skew
-  through the hierarchy 136.9 ps at SS (98.6 ps at FF meets 100 ps). Every
-  insertion figure meets its limit, so `make insertion-table` fails on the
-  SS skew alone; the partition budget table matches the bank's SDC.
+- Flat timing on the fifth pass with the closing ECO (flat_r7): setup
+  -368.2 ps at SS func on bank 1's result inputs, where the bank's first
+  cell (a hold buffer) is slow behind a link of low metal (-400.1 ps before
+  the ECO, which moved the banks' clock 38.8 ps later), and hold -0.5 ps at
+  FF in shift mode on one result-port input, where the ECO finds no cell
+  left to slow. Shift mode counts the port budgets from a register near
+  the same mean as sign-off's but not the same one. The skew through the
+  hierarchy (98.1 ps at SS) and every insertion figure meet their limits,
+  and the partition budget table matches the bank's SDC.
 - The bank's Liberty views time the bank's inputs with a sharp edge, so
-  timing of the top on them reads +14.3 ps on bank 1's result_0 inputs at
-  SS where flat timing reads -400.1 ps (run view_r5). Sign-off of the top
-  cannot see the slew penalty inside the bank, and flat timing is the
-  judge of the boundary. `doc/view_boundary.rst` is generated from the
-  fourth pass (run view_r4), because the flat session at FF shift of
-  view_r5 did not finish in 18 minutes and was stopped.
+  timing of the top on them reads +45.5 ps on bank 1's result_0 inputs at
+  SS where flat timing reads -368.2 ps (run view_r8 on sign-off runs
+  top_r10 and bank_r18, against flat run flat_r8; the edge at the pin
+  takes 1,283 ps). Sign-off of the top cannot see the slew penalty inside
+  the bank, and flat timing is the judge of the boundary
+  (`doc/view_boundary.rst`, generated from view_r8; every session
+  finished this time, where view_r5's flat session at FF shift had
+  stalled).
 - Whether layers by resistance (DR-41) help the routed layout is not
   established: it made the global route meet setup and lowered the tree by
   57 ps there; the routed passes since it differ in other changes too.
