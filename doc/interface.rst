@@ -199,6 +199,7 @@ cycle n is formed from the slots that were free in cycle n - 2, less the slots
 allocated at edges n - 1 and n. A bank whose only free slots became free in
 cycle n - 1 is therefore passed over in cycle n. One bank alone with free
 slots can be granted at consecutive edges, up to its two init credits.
+An init credit spent at edge g can be spent again at edge g + 5.
 After a core reset the rotation starts at bank 0, and the first four slots
 offered are 0, 1, 2 and 3. A released slot becomes free as given in section 9.
 
@@ -207,9 +208,10 @@ offered are 0, 1, 2 and 3. A released slot becomes free as given in section 9.
 
 A result is accepted at an edge at which resN_valid and resN_ready (N = 0 to
 3) are both high. resN_ready comes from a register and does not depend on
-resN_valid. Each port has a two-entry skid buffer, and its ready falls when
-the buffer cannot take another result, for instance while the result at its
-head waits for a credit of its bank. The results of one port reach their banks
+resN_valid. The intersection unit need not hold resN_valid or resN_data while
+resN_ready is low. Each port has a two-entry skid buffer, and its ready falls
+when the buffer cannot take another result, for instance while the result at
+its head waits for a credit of its bank. The results of one port reach their banks
 in port order, so a port whose head result waits holds the results behind it.
 
 6.3 Release
@@ -235,7 +237,9 @@ rises at the axi_clk edge of the read and is held until rready. The ready of eac
 rises at the axi_clk edge after its valid is first seen, so a write or read
 completes two axi_clk edges after its valid rises. The slave does not raise
 awready, wready or arready while its response of the same kind is still
-pending. The master must hold a valid until its handshake, as AXI requires.
+pending. A valid that waits for that response gets its ready at the axi_clk
+edge after the one at which the response is accepted. The master must hold a
+valid until its handshake, as AXI requires.
 
 7 Registers
 ===========
@@ -342,7 +346,8 @@ Port or state                          Behaviour
 =====================================  ==========================================================================
 transfers at A0                        discarded, and a pending response is lost
 AXI handshake outputs                  awready, wready, arready, bvalid and rvalid low in cycles A0 to AL + 1
-CTRL                                   reads 1 from A0 + 2
+CTRL                                   reads 1 from A0 + 2, and alloc_ready follows as after a write of CTRL
+                                       bit 0 = 1 at edge A0 + 2 (section 9)
 first AXI transfer                     at edge AL + 4 (the second axi_clk edge after AL) at the earliest
 =====================================  ==========================================================================
 
@@ -407,7 +412,9 @@ a result for a released point, accepted up to its release  stray when accepted a
                                                            duplicate)
 a result for a released point, accepted after its release  stray while the slot is not allocated again, and counted for the
                                                            new point once it is
-completions in several banks at once                       released in round-robin order over the banks, one per cycle
+completions in several banks at once                       released one per cycle in round-robin order, starting at the
+                                                           bank after the one released last (bank 0 first after a core
+                                                           reset)
 completions in one bank                                    released in completion order
 error events of several banks in one cycle                 all are counted, so a counter can rise by up to four in a cycle
 an error event and a counter clear in one clk cycle        the clear wins, and that event is not counted
