@@ -64,6 +64,29 @@ if {$mode eq "func" && $scan_free} {
 }
 
 # ----------------------------------------------------------------------------
+# AXI output gate
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  set hold_registers [get_cells -hierarchical *hold_shift*]
+  if {[llength $hold_registers] != 4} {
+    error "occ_top.sdc: expected four hold_shift registers, found [llength $hold_registers]"
+  }
+  set axi_gated [get_ports s_axi_* -filter "direction == output"]
+
+  # axi_hold gates the AXI outputs low through a core reset and changes only
+  # at clk edges between axi_clk edges. It falls at R + 5, while every gated
+  # register is still clear from the reset at R + 4, and it rises at E0 + 2,
+  # after the first axi_clk edge of the reset has cleared them, so neither
+  # change reaches a port. After power-up its rise meets registers that were
+  # never cleared, and the master's first axi_clk edge at R + 2 is then at
+  # least four clk cycles away, so the path is given two axi_clk cycles. The
+  # testbench asserts that the AXI outputs change only at axi_clk edges.
+  set_multicycle_path 2 -setup -end -from $hold_registers -to $axi_gated
+  set_multicycle_path 1 -hold  -end -from $hold_registers -to $axi_gated
+}
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 

@@ -49,7 +49,9 @@ axi_clk, for instance from a flop on clk enabled by axi_phase. rst_n stops
 axi_clk one edge after it is first sampled, and axi_phase marks that last
 edge, at which the AXI port drops any transfer in progress. After rst_n the
 AXI domain stays in reset for two more axi_clk cycles, and its first transfer
-completes eight clk cycles after rst_n is first sampled high. The AXI master
+completes eight clk cycles after rst_n is first sampled high. After power-up
+the AXI outputs are undefined only until the third clk edge of the first core
+reset, and from there they behave as after every later core reset. The AXI master
 may be released with the core, and its valids are then accepted as soon as
 the readies rise. The cycle-exact behaviour of both resets at the ports is
 given in Puttalam-OCC Interface, section 8.

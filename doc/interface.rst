@@ -329,10 +329,12 @@ AXI domain                             held in reset at the axi_clk edges R + 2 
 
 Note that axi_clk stops one edge after the core reset is first seen, so a
 master clocked from axi_phase sees the same axi_clk edges as the slave, that
-last one included. After power-up axi_clk has not yet run, so the AXI outputs
-are undefined until edge R + 2 of the first core reset, and a master must not
-take a response before it. A valid may be offered from cycle R on, and the transfer
-completes once the readies rise.
+last one included. After power-up axi_clk may not run before edge R + 2, so
+the AXI outputs are undefined only in cycles E0 and E0 + 1 of the first core
+reset. From edge E0 + 2 to cycle R + 5 awready, wready, arready, bvalid and
+rvalid are low and bresp, rdata and rresp are zero, as after every later core
+reset. A valid may be offered from cycle R on, and the transfer completes once
+the readies rise.
 
 8.3 AXI reset
 -------------

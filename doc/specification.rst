@@ -499,6 +499,9 @@ and a master clocked from it stays in step with the slave.
 While the divider is held, axi_clk is stopped and the synchronous AXI flops
 cannot reset. A clk-domain extension (axi_hold) keeps the AXI domain in reset
 for the first two axi_clk edges after the divider restarts, at R + 2 and R + 4.
+After power-up the AXI flops can hold any value up to R + 2, because axi_clk
+may not run during the first core reset, so the eight AXI outputs are also
+gated low while axi_hold is high, from edge E0 + 2 to cycle R + 4.
 The AXI domain leaves reset at R + 6 and its first transfer completes at
 R + 8. The AXI master must take its clock or clock enable from axi_phase, so
 that it stays in phase with axi_clk after each core reset.

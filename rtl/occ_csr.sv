@@ -8,6 +8,7 @@ module occ_csr
 (
   input  logic                           axi_clk,
   input  logic                           axi_reset_n,
+  input  logic                           axi_hold,
   input  logic                           s_axi_aresetn,
   input  logic                           reset_input_n,
   input  logic                           core_reset_n,
@@ -51,6 +52,7 @@ module occ_csr
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
+  logic        port_open;
   logic        live;
   logic        write_ready;
   logic        write_accept;
@@ -70,14 +72,18 @@ module occ_csr
   // Handshake outputs
   // ==========================================================================
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_bvalid  = bvalid_q;
-  assign s_axi_bresp   = bresp_q;
-  assign s_axi_arready = read_ready;
-  assign s_axi_rvalid  = rvalid_q;
-  assign s_axi_rdata   = rdata_q;
-  assign s_axi_rresp   = rresp_q;
+  // axi_clk is stopped through the core reset, so these flops can keep their
+  // power-up state until the AXI domain's first reset edge at R + 2. The
+  // ports are held low while axi_hold is high to hide that state.
+  assign port_open     = ~axi_hold;
+  assign s_axi_awready = write_ready & port_open;
+  assign s_axi_wready  = write_ready & port_open;
+  assign s_axi_bvalid  = bvalid_q & port_open;
+  assign s_axi_bresp   = bresp_q & {2{port_open}};
+  assign s_axi_arready = read_ready & port_open;
+  assign s_axi_rvalid  = rvalid_q & port_open;
+  assign s_axi_rdata   = rdata_q & {32{port_open}};
+  assign s_axi_rresp   = rresp_q & {2{port_open}};
 
   // ==========================================================================
   // Write channel
@@ -87,7 +93,7 @@ module occ_csr
   // next edge. A transfer at that edge completes the handshake but has no
   // effect.
   assign live         = s_axi_aresetn & reset_input_n & core_reset_n;
-  assign write_accept = s_axi_awvalid & s_axi_wvalid & write_ready;
+  assign write_accept = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
   assign write_effect = write_accept & live;
   assign write_ctrl   = write_effect & (s_axi_awaddr == ADDRESS_CTRL) & s_axi_wstrb[0];
 
@@ -133,7 +139,7 @@ module occ_csr
     endcase
   end
 
-  assign read_accept = s_axi_arvalid & read_ready;
+  assign read_accept = s_axi_arvalid & s_axi_arready;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin

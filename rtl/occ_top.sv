@@ -259,6 +259,7 @@ module occ_top
   occ_csr u_csr (
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),
+    .axi_hold      (axi_hold),
     .s_axi_aresetn (s_axi_aresetn),
     .reset_input_n (rst_n),
     .core_reset_n  (core_reset_n),
