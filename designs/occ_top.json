@@ -34,17 +34,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=random_spread",
-      "+test=forwarding",
-      "+test=errors",
-      "+test=fp_corners",
-      "+test=full_pool",
-      "+test=bank_burst",
-      "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both"
+      "+test=latency +power_up_cycles=4 +axi_reset=none +verilator+rand+reset+2 +verilator+seed+240",
+      "+test=random_spread +power_up_cycles=16 +axi_reset=late +verilator+rand+reset+2 +verilator+seed+214",
+      "+test=forwarding +power_up_cycles=5 +axi_reset=with_core +verilator+rand+reset+2 +verilator+seed+543",
+      "+test=errors +power_up_cycles=9 +axi_reset=none +verilator+rand+reset+2 +verilator+seed+248",
+      "+test=fp_corners +power_up_cycles=12 +axi_reset=late +verilator+rand+reset+2 +verilator+seed+665",
+      "+test=full_pool +power_up_cycles=6 +axi_reset=late +verilator+rand+reset+2 +verilator+seed+296",
+      "+test=bank_burst +power_up_cycles=7 +axi_reset=with_core +verilator+rand+reset+2 +verilator+seed+377",
+      "+test=axi +power_up_cycles=10 +axi_reset=none +verilator+rand+reset+1",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+189",
+      "+test=reset_axi +power_up_cycles=13 +verilator+rand+reset+2 +verilator+seed+271",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+669"
     ]
   },
   "spec": "doc/specification.rst",

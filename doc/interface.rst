@@ -329,12 +329,13 @@ AXI domain                             held in reset at the axi_clk edges R + 2 
 
 Note that axi_clk stops one edge after the core reset is first seen, so a
 master clocked from axi_phase sees the same axi_clk edges as the slave, that
-last one included. After power-up axi_clk may not run before edge R + 2, so
-the AXI outputs are undefined only in cycles E0 and E0 + 1 of the first core
-reset. From edge E0 + 2 to cycle R + 5 awready, wready, arready, bvalid and
-rvalid are low and bresp, rdata and rresp are zero, as after every later core
-reset. A valid may be offered from cycle R on, and the transfer completes once
-the readies rise.
+last one included. After power-up axi_clk may not run before edge R + 2,
+so the AXI registers can keep their power-up values through the first core
+reset. The outputs are then undefined until edge E0 + 2, and from edge R + 2
+on they follow the table above as after every later core reset (awready,
+wready, arready, bvalid and rvalid low to cycle R + 5, with bresp, rdata and
+rresp zero). A valid may be offered from cycle R on, and the transfer
+completes once the readies rise.
 
 8.3 AXI reset
 -------------

@@ -998,6 +998,20 @@ readies, axi_phase and the AXI outputs around each reset (section 8), the
 timing relations of section 9, zero data outputs while their valid is low, and
 AXI outputs that change only at axi_clk edges.
 
+Every run starts from power-up with rst_n low from the first edge for
++power_up_cycles cycles (by default 4 in reset_core and reset_both and 8 in
+the others), and offers a CTRL write of
+0 and a read of ID in cycle R. Both must complete at edge R + 8 with OKAY,
+and CTRL must then read 0. +axi_reset selects s_axi_aresetn during power-up:
+high (none), low with rst_n (with_core), or low until the first axi_clk edge
+after R with the valids one axi_clk cycle later (late). The default is none
+in reset_core and with_core in the others. The flops start from
+the simulator's random state (+verilator+rand+reset+2 and a seed), so that
+nine of the runs start in a state where axi_clk does not rise during the
+first core reset and the AXI registers are at 1. The state that a seed gives
+depends on the compiled model, so the seeds were chosen on the RTL of this
+release and must be chosen again when the RTL or the testbench changes.
+
 11.3 Other checks
 -----------------
 

@@ -167,7 +167,6 @@ module occ_top_tb;
   int          axi_edges_since_core;
   longint      core_reset_end;
   bit          powered_up;
-  int          settled_cycle;
   bit          axi_cut_pending;
   bit          axi_core_hold;
   longint      core_first_transfer;
@@ -308,6 +307,7 @@ module occ_top_tb;
   logic [31:0] hold_rdata;
   logic [1:0]  hold_rresp;
   logic [40:0] axi_outputs_last;
+  bit          ready_early;
 
   // ==========================================================================
   // Failure report
@@ -696,13 +696,16 @@ module occ_top_tb;
   // ==========================================================================
 
   // The AXI port leaves with the core at the first axi_clk edge at or after
-  // E0, which is E0 itself or the edge after it.
+  // E0, which is E0 itself or the edge after it. At power-up nothing is in
+  // flight and axi_clk may first run at edge R+2, so the AXI domain is taken
+  // as held from E0 and no cut is waited for.
   task automatic commit_core_edge();
     if (core_history[0]) begin
       if (!core_history[1]) begin
         if (pend_alloc) reset_edge_transfers++;
         for (int port = 0; port < PORTS; port++) if (pend_result[port]) reset_edge_transfers++;
-        axi_cut_pending = 1'b1;
+        if (powered_up) axi_cut_pending = 1'b1;
+        else axi_core_hold = 1'b1;
       end
       model_core_reset();
       checks_on            = 1'b1;
@@ -712,7 +715,6 @@ module occ_top_tb;
     end else begin
       if (core_history[1]) begin
         core_reset_end     = cycle;
-        if (!powered_up) settled_cycle = cycle + 3;
         powered_up         = 1'b1;
         core_first_transfer = cycle + 8;
       end
@@ -771,9 +773,16 @@ module occ_top_tb;
       fail("axi_phase in cycle R+1", 144'd1, 144'(axi_phase));
     end
 
-    // Nothing is judged from power-up until the first reset has reached the
-    // AXI domain, whose clock first runs at edge R+2 of that reset.
-    if (!powered_up || cycle < settled_cycle) return;
+    // AXI outputs low from the third edge of every core reset, the first one
+    // after power-up included
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                   s_axi_rdata, s_axi_rresp};
+    if (core_history[2:0] == 3'b111 && axi_outputs !== 41'd0) begin
+      fail("AXI outputs in core reset", 144'd0, 144'(axi_outputs));
+    end
+
+    // Judged from the end of the first reset
+    if (!powered_up) return;
 
     // AXI handshake outputs while the AXI domain is in reset
     if (axi_history[0] || axi_history[1] || axi_core_hold) begin
@@ -815,8 +824,6 @@ module occ_top_tb;
     end
 
     // AXI outputs change only at rising edges of axi_clk
-    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
-                   s_axi_rdata, s_axi_rresp};
     if (powered_up && !axi_edge && axi_outputs !== axi_outputs_last) begin
       fail("AXI outputs changed at an edge that axi_phase did not mark", 144'(axi_outputs_last), 144'(axi_outputs));
     end
@@ -1128,7 +1135,7 @@ module occ_top_tb;
       if (write_resp_wait > 0) write_resp_wait--;
       s_axi_bready = write_resp_wait == 0;
     end else begin
-      s_axi_bready = 1'b0;
+      s_axi_bready = ready_early;
     end
 
     if (!read_busy && read_queue.size() > 0) axi_start_read();
@@ -1143,14 +1150,14 @@ module occ_top_tb;
       if (read_resp_wait > 0) read_resp_wait--;
       s_axi_rready = read_resp_wait == 0;
     end else begin
-      s_axi_rready = 1'b0;
+      s_axi_rready = ready_early;
     end
   endtask
 
   // Handshakes that the coming axi_clk edge will complete
   task automatic sample_axi();
     if (axi_phase !== 1'b1) return;
-    if (!powered_up || cycle < settled_cycle) return;
+    if (!powered_up) return;
 
     // Responses held until taken
     if (hold_b && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== hold_bresp)) fail_text("write response dropped before bready");
@@ -2470,11 +2477,90 @@ module occ_top_tb;
   endtask
 
   // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // rst_n is low from the first edge. The AXI reset is high throughout
+  // (none), released with rst_n (with_core), or held until the first axi_clk
+  // edge after R and released there as a flop on clk enabled by axi_phase
+  // would release it (late). The reset runs also offer core traffic from
+  // cycle R, and the other runs start on an untouched block.
+  task automatic power_up(input int length, input string axi_reset, input bit core_access);
+    logic [31:0] data;
+    int slot;
+
+    rst_n         = 1'b0;
+    s_axi_aresetn = axi_reset == "none";
+    wait_cycles(length);
+    rst_n = 1'b1;
+    if (axi_reset == "with_core") s_axi_aresetn = 1'b1;
+    tick();
+
+    // Accesses from cycle R, with bready and rready high so that a response
+    // left over from power-up would be taken
+    if (core_access) begin
+      queue_probes();
+      request_alloc(3, 1'b0, 1'b0);
+    end
+    ready_early   = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+
+    // Late AXI release, with the valids one axi_clk cycle after it
+    if (axi_reset == "late") begin
+      do tick(); while (!axi_edge);
+      s_axi_aresetn = 1'b1;
+      do tick(); while (!axi_edge);
+    end
+
+    // CTRL write and ID read, offered together
+    post_write(ADDR_CTRL, 32'h0, 4'h1);
+    post_read(ADDR_ID, 1'b1);
+    write_queue[0].addr_delay = 4'd0;
+    write_queue[0].data_delay = 4'd0;
+    write_queue[0].resp_delay = 4'd0;
+    read_queue[0].addr_delay  = 4'd0;
+    read_queue[0].resp_delay  = 4'd0;
+    axi_start_write();
+    axi_start_read();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = write_now.addr;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = write_now.data;
+    s_axi_wstrb   = write_now.strb;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = read_now.addr;
+
+    if (core_access) begin
+      while (granted.size() == 0) tick();
+      slot = granted.pop_front();
+      send_point(slot % BANKS, slot, 1'b0);
+    end
+    wait_axi(100);
+    ready_early = 1'b0;
+
+    // Both handshakes at R+8, the earliest edge
+    if (write_accept_cycle != core_reset_end + 8) begin
+      fail("write handshake after power-up", 144'(core_reset_end + 8), 144'(write_accept_cycle));
+    end
+    if (read_accept_cycle != core_reset_end + 8) begin
+      fail("read handshake after power-up", 144'(core_reset_end + 8), 144'(read_accept_cycle));
+    end
+
+    // The write took effect, and CTRL is set again for the test
+    axi_read(ADDR_CTRL, 1'b1, data);
+    axi_write(ADDR_CTRL, 32'h1, 4'h1);
+    wait_idle(2000);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     int seed;
+    int power_up_cycles;
+    string power_up_axi;
 
     cycle                = 0;
     checks_on            = 1'b0;
@@ -2486,7 +2572,6 @@ module occ_top_tb;
     axi_edges_since_core = 0;
     core_reset_end       = -1;
     powered_up           = 1'b0;
-    settled_cycle        = 0;
     axi_cut_pending      = 1'b0;
     axi_core_hold        = 1'b0;
     core_first_transfer  = 0;
@@ -2524,6 +2609,7 @@ module occ_top_tb;
     write_bvalid_cycle   = 0;
     write_accept_cycle   = 0;
     axi_outputs_last     = 41'd0;
+    ready_early          = 1'b0;
     for (int tag = 0; tag < 65536; tag++) tag_slot[tag] = -1;
     for (int slot = 0; slot < SLOTS; slot++) begin
       point_live[slot]     = 1'b0;
@@ -2551,20 +2637,20 @@ module occ_top_tb;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
-    // Power-up reset. The reset runs use the minimum length, the others a
-    // longer one with the AXI reset alongside.
-    if (test_name == "reset_core") begin
-      s_axi_aresetn = 1'b1;
-      wait_cycles(CORE_RESET_CYCLES);
-    end else if (test_name == "reset_both") begin
-      wait_cycles(CORE_RESET_CYCLES);
-    end else begin
-      wait_cycles(CORE_RESET_CYCLES + 4);
+    // Power-up reset. Unless the run names them, the reset runs use the
+    // minimum length and the others a longer one with the AXI reset alongside.
+    if (!$value$plusargs("power_up_cycles=%d", power_up_cycles)) begin
+      power_up_cycles = test_name == "reset_core" || test_name == "reset_both" ? CORE_RESET_CYCLES : CORE_RESET_CYCLES + 4;
     end
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
-    if (test_name == "reset_both" || test_name == "reset_core") after_reset_access(1'b1);
-    else wait_cycles(20);
+    if (!$value$plusargs("axi_reset=%s", power_up_axi)) begin
+      power_up_axi = test_name == "reset_core" ? "none" : "with_core";
+    end
+    if (power_up_cycles < CORE_RESET_CYCLES) fail_text("power-up reset below its minimum length");
+    if (power_up_axi != "none" && power_up_axi != "with_core" && power_up_axi != "late") begin
+      fail_text({"unknown AXI reset ", power_up_axi});
+    end
+    $display("power-up reset %0d cycles, AXI reset %s", power_up_cycles, power_up_axi);
+    power_up(power_up_cycles, power_up_axi, test_name == "reset_core" || test_name == "reset_both");
     check_registers();
 
     case (test_name)

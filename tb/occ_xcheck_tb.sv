@@ -105,18 +105,14 @@ module occ_xcheck_tb;
       check("axi_phase", axi_phase);
       check("alloc_slot", ^alloc_slot);
       check("rel_data", ^rel_data);
-
-      // The AXI domain leaves reset two axi_clk cycles after axi_clk restarts
-      if (cycle >= 6) begin
-        check("s_axi_awready", awready);
-        check("s_axi_wready", wready);
-        check("s_axi_bvalid", bvalid);
-        check("s_axi_arready", arready);
-        check("s_axi_rvalid", rvalid);
-        check("s_axi_bresp", ^bresp);
-        check("s_axi_rresp", ^rresp);
-        check("s_axi_rdata", ^rdata);
-      end
+      check("s_axi_awready", awready);
+      check("s_axi_wready", wready);
+      check("s_axi_bvalid", bvalid);
+      check("s_axi_arready", arready);
+      check("s_axi_rvalid", rvalid);
+      check("s_axi_bresp", ^bresp);
+      check("s_axi_rresp", ^rresp);
+      check("s_axi_rdata", ^rdata);
     end
     if (errors == 0) begin
       $display("XCHECK PASS");
