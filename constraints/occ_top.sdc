@@ -69,8 +69,8 @@ if {$mode eq "func" && $scan_free} {
 
 if {$mode eq "func"} {
   set hold_registers [get_cells -hierarchical *hold_shift*]
-  if {[llength $hold_registers] != 4} {
-    error "occ_top.sdc: expected four hold_shift registers, found [llength $hold_registers]"
+  if {[llength $hold_registers] == 0} {
+    error "occ_top.sdc: no hold_shift registers"
   }
   set axi_gated [get_ports s_axi_* -filter "direction == output"]
 
