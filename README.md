@@ -23,13 +23,24 @@ placed top of run top_route_58 is in `runs/occ_top_place.png`.
 ## Status
 
 The bank partition is **signed off**: `signoff run signoff/occ_bank.toml`
-ends `SIGNOFF PASS occ_bank: 29 passed` on run bank_route_09 at commit
-13f36e8 (sign-off run bank_r18, IR drop 0.481% with the sources of the
-top's grid of that commit), the bank built by make from synthesis on the
-partition of 95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2), and
-`signoff run --release` on it passes too (sign-off run bank_rel1).
+ends `SIGNOFF PASS occ_bank: 29 passed` on run bank_route_10 at commit
+ccfb1c5 (sign-off run bank_r19, IR drop 0.483%), the bank rebuilt by make
+from an empty build with the flow of bank_route_09 on the partition of
+95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2;
+`runs/top_route.rst`, section 21.1). Its figures repeat those of bank_r18
+on bank_route_09, on which `signoff run --release` passed too (sign-off run
+bank_rel1).
 
-The design as a whole is **not signed off**. `signoff run
+The design as a whole is **not signed off**. The spine's RTL changed after
+the top was laid out: the eight AXI outputs are now held low while the AXI
+domain's reset extension (axi_hold) is high, so that no power-up value of
+the AXI registers reaches the master (commit ee13e07; Puttalam-OCC
+Interface, section 8.2). The top is being built again with that RTL by
+make, as a new run from synthesis (top_route_64), and has not yet reached
+sign-off. Every figure of the top below is of run top_route_58, whose
+netlist is of the RTL before that change.
+
+On that RTL, `signoff run
 signoff/occ_top.toml` on run top_route_58 (the fifth pass, placed on
 bank_route_09's views) with the closing ECO of commit a7d5713 ends SIGNOFF
 OPEN with 28 checks passed (sign-off top_r10): routing, DRC, LVS, IR drop,
@@ -56,10 +67,11 @@ input. The bank's Liberty views time those inputs with a sharp edge and
 read +45.5 ps there (the edge at the pin takes 1,283 ps), so sign-off
 of the top does not see the miss (`doc/view_boundary.rst`).
 
-The RTL was frozen at commit fcac8f3 (result-queue depth 13). The one
-change since is the crossbar's shared data register of the south banks
-(commits ad453a6 and 849ac8f, design review DR-27), which leaves the bank's
-RTL as it was. The bank
+The RTL was frozen at commit fcac8f3 (result-queue depth 13). Two changes
+since leave the bank's RTL as it was: the crossbar's shared data register of
+the south banks (commits ad453a6 and 849ac8f, design review DR-27), and the
+gate that holds the AXI outputs low through a core reset (commit ee13e07),
+with which the strips' area gives the same partition outline. The bank
 floorplan derives the partition from the strips' area so that the die keeps
 its aspect of 1.2. The shared register made the spine smaller, so the
 partition moved from 95.472 x 92.340 um to 95.040 x 92.880 um, and the bank
@@ -71,20 +83,21 @@ um (51,310 um2, aspect 1.231; run top_cts_28), with an 11.88 um spine and
 ## Targets against measured results
 
 Figures are from the runs named; `fcac8f3` and later commits share the RTL
-at queue depth 13. "Not measured" means that the check has not run on this
-design yet.
+at queue depth 13. The top's layout figures are of run top_route_58, built
+from the RTL before the AXI output gate (section Status). "Not measured"
+means that the check has not run on this design yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Results per cycle, fixed interleave and streaming, 8 samples a point | at least 3.5 | 3.555 | bench `+test=workload`, sign-off run bank_r18, commit 13f36e8 |
+| Results per cycle, fixed interleave and streaming, 8 samples a point | at least 3.5 | 3.555 | bench `+test=workload`, sign-off run bank_r19 (bank_route_10, rebuilt from an empty build), commit ccfb1c5 |
 | Result-to-release latency, uncontended | at most 16 cycles | 8 | same run |
 | One bank alone, releases per cycle | 1 | 1.000 | same run |
-| Random spread traffic (reported, no limit) | | 3.547 | same run |
-| Bank setup slack, SS, routed, extracted | at least 0 | +54.7 ps | sign-off run bank_r18 (bank_route_09), commit 13f36e8 |
+| Random spread traffic (reported, no limit) | | 3.499 (3.547 before every run started from power-up) | same run |
+| Bank setup slack, SS, routed, extracted | at least 0 | +54.7 ps | sign-off run bank_r19 (bank_route_10, the flow of bank_route_09), commit ccfb1c5; the same in bank_r18 |
 | Bank hold slack, FF, routed, extracted | at least 0 | +6.1 ps | same run |
 | Bank clock latency, SS, with the SDC's driver | 250 ps planned | 285.1 ps | same run |
 | Bank clock skew, SS | | 51.2 ps | same run |
-| Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.481% VDD, 0.483% VSS (0.530% and 0.483% before the middle pair, bank_r17) | same run |
+| Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.480% VDD, 0.483% VSS (0.481% VDD in bank_r18; 0.530% and 0.483% before the middle pair, bank_r17) | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,827 um2 | same run |
 | Top setup slack, SS, routed, extracted | at least 0 | +0.3 ps; before the closing ECO -4.3 ps (1 endpoint), fourth pass -56.2 ps, third -16.5 ps, second -56.8 ps, first -340.2 ps | sign-off run top_r10 (top_route_58 with the ECO of commit a7d5713); top_r7 (top_route_58, flow of commit f7f541e); top_r6 (top_route_57); top_r4 (top_route_52); top_r3 (top_route_46); top_r1 (top_route_03) |
@@ -172,6 +185,27 @@ levels from an empty build through the top's detailed route.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
+- The top has not been laid out and signed off with the AXI output gate
+  (commit ee13e07). Run top_route_64 builds it from synthesis with the
+  unchanged flow; at the time of writing it was in detailed routing (5,922
+  markers after round 1), after a clean global route with setup +0.8 ps at
+  SS and one hold endpoint at -13.4 ps at FF left to the closing ECO
+  (`runs/top_route.rst`, section 21). Until it is routed and signed off,
+  sign-off top_r10, flat run flat_r7 and every top figure in this README
+  are of the RTL before the gate. Its ECO, sign-off at the top and flat
+  timing are the next work.
+- The power-up test takes its start states from Verilator's random start
+  (+verilator+rand+reset+2 with a seed). Nine of the twelve runs' seeds were
+  chosen so that axi_clk does not rise during the first core reset and the
+  AXI registers start at 1, but the state that a seed gives depends on the
+  compiled model, so another RTL or testbench edit can move it; with ten
+  random starts the chance that none lands in such a state is about 1%.
+  Only the four-state check covers every start, and it looks only for
+  unknown values.
+- The mutant check proves mutants from a start of zeros, where the AXI gate
+  never changes an output, so a mutant of the gate would be set aside as
+  equivalent. Removing the gate from each of the eight outputs by hand, and
+  holding it open, fails 7 to 9 of the bench's runs each time.
 - Link topology (DR-42): the global route takes 692 of the 878 links that
   should cross a bank on M7 up the spine and along the strips on M2 to M5
   instead, and 645 even when the links are routed alone, because that path
@@ -227,9 +261,14 @@ Each miss stands in `signoff/pending` with its figure. In short:
   established: it made the global route meet setup and lowered the tree by
   57 ps there; the routed passes since it differ in other changes too.
 - `make signoff` ran from a clean checkout of the release commit with the
-  build cache of this pass (section Release 1.0), but no run has rebuilt
-  both levels from an empty build through the top's detailed route; this
-  pass was built by make from the floorplan in a second checkout. In that
+  build cache of this pass (section Release 1.0). A run of `make signoff`
+  from an empty build (run release_fresh, on the previous machine) rebuilt
+  the bank, which passed sign-off from empty, and repeated top_route_58's detailed route
+  exactly (the same violations round by round, 470,355 vias, no marker),
+  but the session ended during its ECO stage and the machine was replaced,
+  so its end and its logs were lost. No run has yet taken both levels from
+  an empty build to sign-off. top_route_58 was built by make from the
+  floorplan in a second checkout. In that
   run `make own-checks` stopped at the failing flat timing, so the cell
   mix, budget and insertion checks were run after it in the same checkout
   (cell mix and budgets pass, the insertion table fails on the SS skew);
