@@ -187,9 +187,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
 
 - The top has not been laid out and signed off with the AXI output gate
   (commit ee13e07). Run top_route_64 builds it from synthesis with the
-  unchanged flow; at the time of writing it was in detailed routing (5,922
-  markers after round 1), after a clean global route with setup +0.8 ps at
-  SS and one hold endpoint at -13.4 ps at FF left to the closing ECO
+  unchanged flow; at the time of writing it was in detailed routing (94
+  markers after round 11, from 22,494 after round 0), after a clean global
+  route with setup +0.8 ps at SS and one hold endpoint at -13.4 ps at FF
+  left to the closing ECO
   (`runs/top_route.rst`, section 21). Until it is routed and signed off,
   sign-off top_r10, flat run flat_r7 and every top figure in this README
   are of the RTL before the gate. Its ECO, sign-off at the top and flat
