@@ -73,8 +73,8 @@ TOP_CTS_INPUTS       := flow/occ_top/clock.tcl flow/occ_top/clock_repair.tcl flo
 TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.tcl \
                         flow/occ_top/global_route_stage.tcl flow/occ_top/global_route_repair.tcl \
                         flow/occ_top/clock_tree.tcl \
-                        flow/occ_top/hold_repair.tcl flow/occ_top/insert.tcl flow/occ_top/report.tcl \
-                        flow/occ_top/detail_route.tcl
+                        flow/occ_top/hold_repair.tcl flow/occ_top/branch_hold.tcl flow/occ_top/insert.tcl \
+                        flow/occ_top/report.tcl flow/occ_top/detail_route.tcl
 TOP_ECO_INPUTS       := flow/occ_top/eco.tcl flow/occ_top/swaps.tcl flow/lib/vt_swaps.tcl flow/lib/names.tcl \
                         constraints/occ_top.sdc
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
@@ -191,13 +191,20 @@ top-route: $(TOP_DRT_ODB)
 # The stage balances the tree again on the routed wires
 # (global_route_stage.tcl), repairs setup on them in a new session
 # (global_route_repair.tcl), and repairs hold in a session with the fast
-# corner alone, which writes the stage's database.
+# corner alone, which writes the stage's database. Endpoints that their
+# setup slack kept bare are then padded on their own branch
+# (branch_hold.tcl), which writes the database again, so a failure there
+# removes it.
 $(TOP_GRT_ODB): $(TOP_STAMPS)/route.sha
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/global_route_repair.tcl) RUN_LOG_NAME_STEM=5_1_repair
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/hold_repair.tcl) RUN_LOG_NAME_STEM=5_1_hold \
 	  HOLD_STAGE=grt CORNERS=fast
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/branch_hold.tcl) RUN_LOG_NAME_STEM=5_1_branch_slack \
+	  BRANCH_STEP=slack CORNERS=slow || { rm -f $@; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/branch_hold.tcl) RUN_LOG_NAME_STEM=5_1_branch \
+	  BRANCH_STEP=pads CORNERS=fast || { rm -f $@; exit 1; }
 
 # The router stops after TOP_DRT_ROUNDS rounds. On the bank's abstract of
 # commit a3be1d6 the markers fell to 88 after 7 rounds and stayed between
