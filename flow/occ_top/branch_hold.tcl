@@ -102,8 +102,12 @@ global_route -start_incremental {*}$::env(INCREMENTAL_ROUTE_ARGS)
 # Endpoints
 # ----------------------------------------------------------------------------
 
-# Endpoints under their margin (the boundary margin for paths from a port
-# or a bank output, as in hold_repair.tcl) that the pin's bound kept bare
+# Endpoints that still miss hold and that the pin's bound kept bare, each
+# padded up to its margin (the boundary margin for paths from a port or a
+# bank output, as in hold_repair.tcl). Taking every endpoint under its
+# margin instead stacked branch cells in series on 33 result-port inputs,
+# each within its own input's bound, and put their setup at SS down to
+# -13.6 ps (trial on top_route_64's global route).
 set margins [dict create]
 foreach end [find_timing_paths -path_delay min -slack_max $boundary -group_path_count 100000 \
   -endpoint_path_count 1] {
@@ -115,7 +119,7 @@ foreach end [find_timing_paths -path_delay min -slack_max $boundary -group_path_
   } elseif {[[[[sta::sta_to_db_pin $start] getInst] getMaster] getName] eq "occ_bank"} {
     set own $boundary
   }
-  if {[get_property $end slack] < $own} {
+  if {[get_property $end slack] < 0} {
     dict set margins $endpoint $own
   }
 }
@@ -124,22 +128,27 @@ dict for {endpoint own} $margins {
     dict unset margins $endpoint
   }
 }
-puts [format "hold: %d endpoints under their margin with no room at the pin, hold %.1f ps" \
+puts [format "hold: %d endpoints missing hold with no room at the pin, hold %.1f ps" \
   [dict size $margins] [slack min]]
 
 # The cell input nearest the endpoint on its worst hold path with room
-# left, or an empty string. The path's pins are read out before any other
-# query, which frees the path.
+# left, or an empty string. An input's room is its own bound less every
+# branch cell already on the path, since its slack was measured before
+# them. The path's pins are read out before any other query, which frees
+# the path.
 proc branch_input {endpoint counts} {
   set pins [lmap point [get_property [find_timing_paths -path_delay min -to [get_pins $endpoint]] points] {
     get_full_name [get_property $point pin]
   }]
-  foreach pin [lreverse [lrange $pins 1 end-1]] {
-    if {![dict exists $::branch_slack $pin]} {
-      continue
+  set pins [lrange $pins 1 end-1]
+  set used 0
+  foreach pin $pins {
+    if {[dict exists $counts $pin]} {
+      incr used [dict get $counts $pin]
     }
-    set used [expr {[dict exists $counts $pin] ? [dict get $counts $pin] : 0}]
-    if {$used < [pad_limit [dict get $::branch_slack $pin]]} {
+  }
+  foreach pin [lreverse $pins] {
+    if {[dict exists $::branch_slack $pin] && $used < [pad_limit [dict get $::branch_slack $pin]]} {
       return $pin
     }
   }
@@ -195,7 +204,7 @@ dict for {endpoint own} $margins {
   }
 }
 if {[dict size $bare] > 0} {
-  puts [format "hold: %d endpoints under their margin with no branch input with room, worst %.1f ps" \
+  puts [format "hold: %d endpoints with no branch input with room, worst %.1f ps" \
     [dict size $bare] $worst_bare]
 }
 
