@@ -22,6 +22,8 @@ TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 TOP_CTS_ODB       := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB       := $(TOP_RESULTS)/5_1_grt.odb
 TOP_DRT_ODB       := $(TOP_RESULTS)/5_route_drt.odb
+TOP_ECO_ODB       := $(TOP_RESULTS)/5_4_eco.odb
+TOP_CELLS_ODB     := $(TOP_RESULTS)/5_5_cells.odb
 TOP_ROUTED_ODB    := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL_ODB     := $(TOP_RESULTS)/6_final.odb
 TOP_FINAL_GDS     := $(TOP_RESULTS)/6_final.gds
@@ -77,6 +79,7 @@ TOP_ROUTE_INPUTS     := flow/occ_top/route_setup.tcl flow/occ_top/global_route.t
                         flow/occ_top/report.tcl flow/occ_top/detail_route.tcl
 TOP_ECO_INPUTS       := flow/occ_top/eco.tcl flow/occ_top/swaps.tcl flow/lib/vt_swaps.tcl flow/lib/names.tcl \
                         constraints/occ_top.sdc
+TOP_CELLS_INPUTS     := flow/occ_top/eco_cells.tcl flow/occ_top/insert.tcl
 TOP_VIEWS_INPUTS     := flow/occ_top/views.tcl
 
 BANK_GDS_FILE    := $(abspath $(BUILD)/occ_bank/results/6_final.gds)
@@ -114,8 +117,11 @@ $(TOP_STAMPS)/route.sha: top-stamp-force $(TOP_STAMPS)/cts.sha | $(TOP_CTS_ODB)
 $(TOP_STAMPS)/eco.sha: top-stamp-force $(TOP_STAMPS)/route.sha | $(TOP_DRT_ODB)
 	$(call top_stamp,$(TOP_STAMPS)/route.sha $(TOP_ECO_INPUTS),End)
 
-$(TOP_STAMPS)/final.sha: top-stamp-force $(TOP_STAMPS)/eco.sha | $(TOP_ROUTED_ODB)
-	$(call top_stamp,$(TOP_STAMPS)/eco.sha $(TOP_FINAL_INPUTS),End)
+$(TOP_STAMPS)/cells.sha: top-stamp-force $(TOP_STAMPS)/eco.sha | $(TOP_ECO_ODB)
+	$(call top_stamp,$(TOP_STAMPS)/eco.sha $(TOP_CELLS_INPUTS),End)
+
+$(TOP_STAMPS)/final.sha: top-stamp-force $(TOP_STAMPS)/cells.sha | $(TOP_ROUTED_ODB)
+	$(call top_stamp,$(TOP_STAMPS)/cells.sha $(TOP_FINAL_INPUTS),End)
 
 $(TOP_STAMPS)/views.sha: top-stamp-force $(TOP_STAMPS)/final.sha | $(TOP_FINAL_ODB)
 	$(call top_stamp,$(TOP_STAMPS)/final.sha $(TOP_VIEWS_INPUTS) constraints/occ_top.sdc,End)
@@ -222,16 +228,41 @@ $(TOP_DRT_ODB): $(TOP_GRT_ODB)
 # ----------------------------------------------------------------------------
 
 # Threshold-voltage swaps in four sessions of one corner and one mode each
-# (eco.tcl). Each reads the detailed router's copy, so that a rerun starts
-# from the same database.
+# (eco.tcl), on the detailed router's copy, so that a rerun starts from the
+# same database. Cell changes follow in three sessions (eco_cells.tcl): the
+# sizes at SS, the shift-mode hold cells at SS and the delay cells at FF,
+# whose session routes the changed database again with the route stage's
+# threads. The swaps then run again on that database and write the
+# stage's result.
 top-eco: $(TOP_ROUTED_ODB)
 
-$(TOP_ROUTED_ODB): $(TOP_STAMPS)/eco.sha
-	for step in setup:slow:func hold:fast:func shift_hold:fast:shift apply:slow:func; do \
+ECO_STEPS := setup:slow:func hold:fast:func shift_hold:fast:shift apply:slow:func
+
+# Four swap sessions: source database, file prefix, output database
+define top_eco_swaps
+	for step in $(ECO_STEPS); do \
 	  set -- $$(echo $$step | tr : ' '); \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$1 \
-	    ECO_STEP=$$1 CORNERS=$$2 SIGNOFF_MODE=$$3 || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco.tcl) RUN_LOG_NAME_STEM=$(2)_$$1 \
+	    ECO_STEP=$$1 CORNERS=$$2 SIGNOFF_MODE=$$3 ECO_SOURCE=$(1) ECO_PREFIX=$(2) ECO_OUTPUT=$(3) || exit 1; \
 	done
+endef
+
+$(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha
+	rm -f $@
+	$(call top_eco_swaps,5_route_drt.odb,5_4_eco,$(notdir $@))
+
+$(TOP_CELLS_ODB): $(TOP_STAMPS)/cells.sha
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco_cells.tcl) RUN_LOG_NAME_STEM=5_5_cells_size \
+	  CELLS_STEP=size CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco_cells.tcl) RUN_LOG_NAME_STEM=5_5_cells_shift \
+	  CELLS_STEP=shift CORNERS=slow SIGNOFF_MODE=shift
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/occ_top/eco_cells.tcl) RUN_LOG_NAME_STEM=5_5_cells_route \
+	  CELLS_STEP=cells CORNERS=fast
+
+$(TOP_ROUTED_ODB): $(TOP_CELLS_ODB)
+	rm -f $@
+	$(call top_eco_swaps,$(notdir $<),5_6_eco,$(notdir $@))
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -229,6 +229,11 @@ export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route.tcl
 # extraction can read a few ps worse than the flow's
 export ECO_HOLD_MARGIN = 5
 
+# Latest clock arrival at a register at SS that the swaps allow (eco.tcl):
+# the specification's insertion limit of 595 ps less 5 ps, since sign-off's
+# extraction can read a few ps later than the flow's
+export ECO_INSERTION_LIMIT = 590
+
 # The bank GDS holds the register files by reference only, and their GDS
 # cells are empty.
 export BANK_GDS        = $(PROJECT_ROOT)/build/occ_bank/results/6_final.gds

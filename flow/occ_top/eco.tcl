@@ -8,7 +8,9 @@
 # too, and the timer then shows hold misses that sign-off does not.
 #   setup       SS  extract the routed wires, slow the partition clock
 #                   feeds, speed up paths that miss setup, then the
-#                   registers that still do, and last delay their clock leaf
+#                   registers that still do, then delay their clock leaf,
+#                   and last speed up the clock cells of registers whose
+#                   clock arrives after the insertion limit
 #   hold        FF  slow down paths under the hold margin, sparing the
 #                   cells of the setup step
 #   shift_hold  FF  the same in shift mode, where the port budgets count
@@ -17,26 +19,32 @@
 #                   check setup and write the database
 # Extraction rewrites the wires in memory (bank run bank_route_05), so only
 # the apply step, which reads the SPEF instead, writes a database.
+#
+# The steps run twice: on the detailed router's copy, and again on the
+# database that eco_cells.tcl changed and routed again. ECO_SOURCE names
+# the database that each step reads, ECO_PREFIX the files of the pass and
+# ECO_OUTPUT the database that the apply step writes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The shift session starts from no constraints, because the route stage's
 # SDC defines axi_clk and budgets the AXI ports on it, and shift mode's
 # constraints cannot replace an input delay with a reference pin.
+set prefix $::env(ECO_PREFIX)
 set sdc 5_route.sdc
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
-  set sdc 5_4_eco_shift.sdc
+  set sdc ${prefix}_shift.sdc
   close [open $::env(RESULTS_DIR)/$sdc w]
 }
-load_design 5_route_drt.odb $sdc
+load_design $::env(ECO_SOURCE) $sdc
 
 source [file join [file dirname [info script]] .. lib names.tcl]
 source [file join [file dirname [info script]] .. lib vt_swaps.tcl]
 source [file join [file dirname [info script]] swaps.tcl]
 
 set step    $::env(ECO_STEP)
-set spef    $::env(RESULTS_DIR)/5_4_eco.spef
-set results $::env(RESULTS_DIR)/5_4_eco
+set spef    $::env(RESULTS_DIR)/$prefix.spef
+set results $::env(RESULTS_DIR)/$prefix
 
 if {$step eq "setup"} {
   define_process_corner -ext_model_index 0 X
@@ -75,6 +83,7 @@ switch $step {
     lappend swaps {*}[setup_swaps]
     lappend swaps {*}[capture_register_swaps]
     lappend swaps {*}[capture_leaf_swaps]
+    lappend swaps {*}[insertion_swaps $::env(ECO_INSERTION_LIMIT)]
   }
   hold -
   shift_hold {
@@ -106,7 +115,7 @@ set setup [slack max]
 set hold  [slack min]
 puts [format "eco: %s step, %d swaps, setup %.1f ps, hold %.1f ps after" $step [llength $swaps] $setup $hold]
 report_checks -path_delay [expr {$step in {hold shift_hold} ? "min" : "max"}] -group_path_count 5 \
-  -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_4_eco_$step.rpt
+  -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/${prefix}_$step.rpt
 
 # Swaps cannot slow a path whose cells are already at the slowest flavour.
 # A hold miss left here is written to the report and stays for sign-off to
@@ -122,5 +131,5 @@ if {$step eq "apply"} {
   if {[wire_entries] != $wires_before} {
     utl::error FLW 872 "eco: the swaps changed the wires"
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 }

@@ -1,43 +1,46 @@
 # ============================================================================
 # eco_cells.tcl
-# Cell changes on the routed top, after the threshold-voltage swaps
+# Cell changes on the routed top, between the two passes of swaps
 # ============================================================================
 
-# Not called by make. On run top_route_65 the first two steps and the cell
-# changes of the third ran as meant, judged on the wires before the
-# changes; the third step's detailed route did not: on the loaded routed
-# database its round 0 ran at the pace of a full route and stopped twice
-# with DRT-1231 on a register that no change touched, as it does on the
-# unchanged routed database loaded in a new session (runs/top_route.rst,
-# section 21.6). It is kept for a stage that routes the changed database
-# in full, or in the router's own session.
-#
-# Swaps (eco.tcl) change no wire, and on top_route_65 they ran out with
+# Swaps (eco.tcl) change no wire, and on run top_route_65 they ran out with
 # setup at SS missing on 35 endpoints (worst -20.9 ps, a clock gate's
 # enable behind an OR3x1 with a 110 ps edge), hold at FF on 51 release
 # entries fed from bank 1 (worst -18.4 ps) and hold at SS in shift mode on
 # three AXI inputs (worst -25.9 ps), with four router markers at the west
-# edge of bank 0. Each step runs in a session with one corner and one mode
-# loaded, on the wires extracted by eco.tcl. Run as an ORFS RUN_SCRIPT of
-# the top with CELLS_STEP and CORNERS set (size slow, shift slow with
-# SIGNOFF_MODE=shift, cells fast).
+# edge of bank 0. The steps read the first pass's database (5_4_eco.odb)
+# and its extracted wires, each in a session with one corner and one mode
+# loaded, and the cells step writes 5_5_cells.odb, on which the swaps run
+# again (make target top-eco).
 #   size   SS func   larger drive on the cells of paths under the setup
 #                    margin, each kept only if the endpoint gains and
 #                    neither the worst nor the total negative slack falls;
 #                    writes the setup slack that bounds the delay cells
+#                    and the clock arrival at each partition clock pin
 #   shift  SS shift  the hold misses of shift mode, each as a count of
 #                    delay cells on the input port's own net or at the pin
-#   cells  FF func   the sizes, the shift cells and the delay cells of
-#                    the hold misses at FF, each bounded by its setup slack
-#                    at SS; then the cells are legalized, the nets that
-#                    changed and those of the router's markers lose their
-#                    wires and are routed again, and the database is
-#                    written over the swaps' copy
+#   cells  FF func   the sizes, the shift cells, delay cells ahead of the
+#                    partition clock pins that lead the latest one at SS,
+#                    and the delay cells of the hold misses at FF, each
+#                    bounded by its setup slack at SS; then the cells are
+#                    legalized, the nets that changed and those of the
+#                    router's markers lose their wires, and the database
+#                    is routed again
+#
+# In a new session on a routed database the detailed router can stop with
+# DRT-1231 (a pin without access point) on a net that no change touched:
+# on top_route_65 it did so on a register's scan enable pin, on the
+# unchanged database as well (probe redrt_65). The cells step then takes
+# the wires off that pin's net too and calls the router again, up to
+# max_access_retries times.
 
 # Setup margin at SS of the size changes, since the nets of a changed cell
 # are routed again after it is measured, and rounds of the detailed router
 set setup_margin 3
 set drt_rounds   20
+set max_access_retries 12
+set marker_reach 2.0
+set marker_span  40.0
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -46,11 +49,11 @@ set sdc 5_route.sdc
 if {$step eq "shift"} {
   set sdc 5_4_eco_shift.sdc
 }
-load_design 5_route.odb $sdc
+load_design 5_4_eco.odb $sdc
 
 source [file join [file dirname [info script]] .. lib names.tcl]
 source [file join [file dirname [info script]] .. lib vt_swaps.tcl]
-source [file join [file dirname [info script]] insert.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set results $::env(RESULTS_DIR)/5_4_cells
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -202,6 +205,24 @@ proc port_loads {name} {
   return $loads
 }
 
+# Instance pin named in a router message, whose instance names keep the
+# escapes of their brackets
+proc access_pin {name} {
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set block [ord::get_db_block]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  utl::error FLW 903 "cells: no instance pin $name"
+}
+
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
@@ -226,6 +247,15 @@ switch $step {
       }
     }
     close $limits
+    # Clock arrival at SS at each partition clock pin
+    set arrivals [open ${results}_clock.txt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set pin [get_pins [$inst getName]/clk]
+        puts $arrivals [list [$inst getName] [get_property $pin arrival_max_rise]]
+      }
+    }
+    close $arrivals
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
       > $::env(REPORTS_DIR)/5_4_cells_size.rpt
   }
@@ -333,6 +363,28 @@ switch $step {
       }
     }
 
+    # Partition clock pins. The global route's balance set the four pins
+    # within a few ps of each other on its own wires, but on the extracted
+    # wires of run top_route_65 the north banks' pins took the clock at
+    # 238.9 ps at SS and the south banks' at 276.5 ps, which put the skew
+    # through the hierarchy at 129.2 ps in flat run flat_r9. Each pin
+    # earlier than the latest takes delay cells ahead of its feed driver,
+    # to within half the smallest step of the latest, by the cells' delays
+    # at SS.
+    set arrivals [read_pairs ${results}_clock.txt]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {bank arrival} $arrivals {
+      set iterm [[$block findInst $bank] findITerm clk]
+      set driver [driver_of $iterm]
+      set before $::pad_index
+      set count [pad_load [$driver findITerm A] [expr {$latest - $arrival}] eco_clock_pad]
+      for {set index [expr {$before + 1}]} {$index <= $::pad_index} {incr index} {
+        mark_nets [$block findInst eco_clock_pad_$index]
+      }
+      puts [format "cells: %s/clk at %.1f ps at SS, latest %.1f ps, %d delay cells ahead of %s" \
+        $bank $arrival $latest $count [$driver getName]]
+    }
+
     # Hold misses at FF, one cell an endpoint a pass
     for {set pass 1} {$pass <= 8} {incr pass} {
       set added 0
@@ -373,20 +425,73 @@ switch $step {
       }
     }
 
-    # The router's markers: their nets are routed again too
-    set markers 0
+    # The router's markers. On run top_route_65 the markers' own nets, routed
+    # again on their old global route, came back with markers at the same
+    # places (a clock net's M6 jog into bank 0's obstruction, a signal's M4
+    # beside a VDD via stack). So the markers' nets also get a new global
+    # route (a pin taken off and put back marks a net for the incremental
+    # global route), and every signal net whose pins' bounding box comes
+    # within marker_reach um of a marker and spans at most marker_span um
+    # (half perimeter) loses its wires too, so that the detailed router has
+    # room to move them; the feeder links, which span a bank, keep theirs.
+    set markers {}
+    set marker_nets {}
     set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
     foreach line [split [read $handle] \n] {
       if {[regexp {^\s*srcs:} $line]} {
-        incr markers
         foreach source [lrange $line 1 end] {
           if {[regexp {^net:(.+)$} $source -> net] && $net ni {VDD VSS}} {
             dict set dirty $net 1
+            if {$net ni $marker_nets} {
+              lappend marker_nets $net
+            }
           }
         }
       }
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend markers [list $x1 $y1 $x2 $y2]
+      }
     }
     close $handle
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set units [expr {double([$block getDefUnits])}]
+    set near 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $dirty [$net getName]]} {
+        continue
+      }
+      set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      if {[llength $boxes] == 0} {
+        continue
+      }
+      set x_low  [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $units - $marker_reach}]
+      set y_low  [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $units - $marker_reach}]
+      set x_high [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $units + $marker_reach}]
+      set y_high [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $units + $marker_reach}]
+      if {$x_high - $x_low + $y_high - $y_low > $marker_span + 4 * $marker_reach} {
+        continue
+      }
+      foreach marker $markers {
+        lassign $marker x1 y1 x2 y2
+        if {$x2 >= $x_low && $x1 <= $x_high && $y2 >= $y_low && $y1 <= $y_high} {
+          dict set dirty [$net getName] 1
+          incr near
+          break
+        }
+      }
+    }
+    puts [format "cells: %d router markers on %d nets, %d nets near them" \
+      [llength $markers] [llength $marker_nets] $near]
 
     set ripped 0
     dict for {name value} $dirty {
@@ -397,7 +502,7 @@ switch $step {
       }
     }
     puts [format "cells: %d delay cells, %d cells moved, %d router markers, %d nets routed again" \
-      $::pad_index $moved $markers $ripped]
+      $::pad_index $moved [llength $markers] $ripped]
     global_route -end_incremental {*}$::env(INCREMENTAL_ROUTE_ARGS)
 
     # Detailed routing of the new and ripped nets, on the layers and with
@@ -412,8 +517,31 @@ switch $step {
         lappend arguments $option $::env($variable)
       }
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_cells_drc.rpt \
-      -droute_end_iter $drt_rounds -verbose 1 {*}$arguments
+    set retries 0
+    while 1 {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_cells_drc.rpt \
+          -droute_end_iter $drt_rounds -verbose 1 {*}$arguments
+      } message]
+      set text [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+        utl::error FLW 900 "cells: detailed route failed: $message"
+      }
+      if {[incr retries] > $max_access_retries} {
+        utl::error FLW 901 "cells: DRT-1231 on $pin_name after $max_access_retries retries"
+      }
+      set iterm [access_pin $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+        utl::error FLW 902 "cells: DRT-1231 on $pin_name, whose net has no wires to take off"
+      }
+      odb::dbWire_destroy $wire
+      puts "cells: DRT-1231 on $pin_name, net [$net getName] routed again, retry $retries"
+    }
     set handle [open $::env(REPORTS_DIR)/5_4_cells_drc.rpt]
     set left [regexp -all -line {^violation type:} [read $handle]]
     close $handle
@@ -425,7 +553,7 @@ switch $step {
       $inst setPlacementStatus PLACED
     }
     check_placement
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_db $::env(RESULTS_DIR)/5_5_cells.odb
   }
   default {
     utl::error FLW 867 "cells: unknown CELLS_STEP $step"

@@ -127,3 +127,95 @@ proc capture_leaf_swaps {} {
   }
   return $swaps
 }
+
+# ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+
+# Clock cells of a register, from its clock pin up to the nearest clock
+# gate or the first cell with more than one input
+proc register_clock_cells {register} {
+  set cells {}
+  set iterm [$register findITerm CLK]
+  while {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getMaster] eq "" || [[$driver getMaster] isBlock]
+        || [string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend cells $driver
+    set inputs [lmap other [$driver getITerms] {
+      if {![$other isInputSignal]} { continue }
+      set other
+    }]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return $cells
+}
+
+# The specification limits the clock insertion at every register to 595 ps
+# at SS, and the routed tree can bring a few leaves past it (flat run
+# flat_r9: seven release registers of bank 0's first entry at 603.6 ps,
+# behind a delay cell of the global route's balance). Each round takes the
+# registers whose clock arrives after the limit less the flow's margin
+# (ECO_INSERTION_LIMIT) and gives the cell nearest each of them on its
+# clock path, below its clock gate, the next faster flavour, as long as the
+# worst setup slack does not fall under its value before the step or zero.
+# Hold at FF is judged in the next step, which spares these cells.
+proc insertion_swaps {limit {rounds 6}} {
+  set swaps {}
+  set floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set late {}
+    foreach register [all_registers -edge_triggered] {
+      set name [get_full_name $register]
+      if {[set pin [get_pins -quiet $name/CLK]] eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $limit} {
+        lappend late [sta::sta_to_db_inst $register]
+      }
+    }
+    if {[llength $late] == 0} {
+      break
+    }
+    set done [dict create]
+    set count 0
+    foreach register $late {
+      foreach cell [register_clock_cells $register] {
+        if {[dict exists $done [$cell getName]]} {
+          break
+        }
+        if {[set next [faster_master [$cell getMaster]]] eq ""} {
+          continue
+        }
+        set from [$cell getMaster]
+        $cell swapMaster $next
+        if {[sta::worst_slack_cmd max] < $floor} {
+          $cell swapMaster $from
+          continue
+        }
+        $cell swapMaster $from
+        lappend swaps [swap_record $cell $next]
+        dict set done [$cell getName] 1
+        incr count
+        break
+      }
+    }
+    puts [format "eco: insertion round %d, %d registers over %.1f ps, %d swaps" \
+      $round [llength $late] $limit $count]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swaps
+}
