@@ -60,12 +60,19 @@ Bench, gate-level simulation, equivalence, coverage, mutants, power, IR
 drop, clocks and the constraint checks pass. The record check failed on
 the changed figures, which were then written to `runs/signoff.csv` by a
 run of the slack checks with --record (top_rec11). The misses stand in
-`signoff/pending` with their figures, in rows written after that run. Cell
-changes on the routed database (`flow/occ_top/eco_cells.tcl`: larger
-drives for setup, delay cells for hold) close both on the wires before the
-changes, but the detailed route of the changed database stopped twice in
-its first round (DRT-1231), as does the unchanged routed database loaded
-in a new session, so they are not in the flow (section 21.6).
+`signoff/pending` with their figures, in rows written after that run.
+
+The top's ECO stage (`make top-eco`, commit 351dea9) now changes cells on
+the routed database between two passes of threshold-voltage swaps
+(`flow/occ_top/eco_cells.tcl`): larger drives for setup, delay cells for
+hold, delay cells ahead of the partition clock pins that lead the latest
+one, faster clock cells for registers over the insertion limit, and a
+detailed route of the changed database that takes the wires off a net
+whose pin stops the router with DRT-1231 and tries again. Run
+top_route_67 of that flow was still in its detailed route when this was
+written (197 violations after round 12 of 20), so none of its figures is
+here and the layout above is still top_route_65 (`runs/top_route.rst`,
+section 21.7).
 
 Flat timing on top_r11 and bank_r19 (run flat_r9) times every register and
 fails: setup -88.6 ps at SS on the banks' result_0 inputs, the same hold
@@ -161,6 +168,7 @@ Icarus Verilog, Python 3 and jq; `make model` also needs Debian's rumur.
 | `make bank-final`, `make bank-views` | the bank to GDS, with its hold round of Vt swaps on the routed database, and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/occ_bank/views` |
 | `make route-counts` | link nets against tracks in every routing region of the top (`scripts/route_counts.tcl`) |
 | `make bank-sources` | the bank's IR feed points from the top's floorplan, failing when the committed list differs |
+| `make top-eco` | the top's ECO on the routed database: swaps, cell changes with a detailed route of the changed nets, swaps again (`flow/occ_top/eco.tcl`, `flow/occ_top/eco_cells.tcl`) |
 | `make top-final`, `make top-views` | the top to GDS and its hand-off views in `build/occ_top/views` |
 | `make signoff` | every level from a clean checkout to GDS, the four-state and scan shift checks, `signoff run` at both levels, then flat timing and the cell-mix check, whatever the verdicts before them |
 | `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`), the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`), the partition budget table against the bank's SDC (`scripts/partition_budgets.py`) and the clock insertion table against its limits (`scripts/insertion_table.py`), each with its fault case |
@@ -213,16 +221,16 @@ Each miss stands in `signoff/pending` with its figure. In short:
   `signoff/pending`. The global route had met setup (+0.8 ps) and, but for
   the branch-padded u_csr/clear_request at +1.7 ps, hold with margin; the
   extracted wires read setup -78.4 ps before the swaps.
-- Cell changes on the routed database (`flow/occ_top/eco_cells.tcl`, run
-  by hand, not by make): 38 larger drives bring setup to +0.6 ps at SS,
-  and 184 delay cells bring hold to +5.1 ps at FF, on the wires before the
-  changes. Their detailed route stopped twice in round 0 with DRT-1231 on a
-  register that no change touched, and the unchanged routed database,
-  loaded in a new session, stops at the same pin (probe redrt_65): the
-  router cannot reroute a loaded routed database here (section 21.6).
-  With every signal net unrouted the changed database got past that point
-  in a full detailed route (probe eco_cells_65_full), which was still
-  routing when this was written.
+- Cell changes on the routed database are now part of the ECO stage
+  (`flow/occ_top/eco_cells.tcl`, commit 351dea9). Its trial on the working
+  tree (top_route_66) routed 184 hold cells and 38 size changes in 1 h 13
+  min and left three markers at the same west edge of bank 0; run
+  top_route_67, with the partition clock pads, the insertion swaps and
+  the marker nets' neighbours routed again, was still routing when this
+  was written, and neither has been signed off (section 21.7). Loaded in
+  a new session, a routed database can stop the router with DRT-1231 on a
+  pin that no change touched (probe redrt_65); the stage takes that net's
+  wires off and routes again, which top_route_67 needed once.
 - The power-up test takes its start states from Verilator's random start
   (+verilator+rand+reset+2 with a seed). Nine of the twelve runs' seeds were
   chosen so that axi_clk does not rise during the first core reset and the
