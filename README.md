@@ -70,7 +70,7 @@ one, faster clock cells for registers over the insertion limit, and a
 detailed route of the changed database that takes the wires off a net
 whose pin stops the router with DRT-1231 and tries again. Run
 top_route_67 of that flow was still in its detailed route when this was
-written (197 violations after round 12 of 20), so none of its figures is
+written (66 violations after round 16 of 20), so none of its figures is
 here and the layout above is still top_route_65 (`runs/top_route.rst`,
 section 21.7).
 
