@@ -145,7 +145,7 @@ OWN_CPUS  ?= 0-3
 # any of them failed.
 own-checks:
 	rc=0; \
-	for check in flat-timing cell-mix partition-budgets insertion-table-fault insertion-table; do \
+	for check in flat-timing cell-mix partition-budgets insertion-table-fault insertion-table metal-gaps-fault metal-gaps; do \
 	  $(MAKE) $$check || rc=1; \
 	done; \
 	exit $$rc
@@ -256,6 +256,34 @@ insertion-table-fault:
 	fi
 	cat $(INSERTION_OUT)/fault/check.log
 	grep -q "^INSERTION FAIL: SS func u_bank2/.*/wclk at 612.4 ps" $(INSERTION_OUT)/fault/check.log
+
+# ----------------------------------------------------------------------------
+# Metal spacing
+# ----------------------------------------------------------------------------
+
+# The kit's deck skips M2 and M3 gaps that touch a short edge, and sign-off
+# runs it on some windows of the top only. Every gap of the top's GDS, the
+# banks included, is measured here against the layer's minimum spacing. A
+# case with one M3 line end 12 nm from a pad must fail.
+GAPS_GDS ?= $(BUILD)/occ_top/results/6_final.gds
+GAPS_OUT ?= $(BUILD)/metal_gaps
+GAPS     = taskset -c $(OWN_CPUS) $(PYTHON) scripts/metal_gaps.py
+
+.PHONY: metal-gaps metal-gaps-fault
+
+metal-gaps:
+	$(GAPS) $(GAPS_GDS) --top occ_top --report $(GAPS_OUT)/occ_top.rpt
+
+metal-gaps-fault:
+	rm -rf $(GAPS_OUT)/fault
+	mkdir -p $(GAPS_OUT)/fault
+	$(PYTHON) tests/cases/metal_gap_short_edge.py $(GAPS_OUT)/fault/case.gds
+	if $(GAPS) $(GAPS_OUT)/fault/case.gds --report $(GAPS_OUT)/fault/gaps.rpt > $(GAPS_OUT)/fault/check.log; then \
+	  echo "the 12 nm M3 gap was not detected"; exit 1; \
+	fi
+	cat $(GAPS_OUT)/fault/check.log
+	grep -q "^GAPS FAIL: 1 gaps" $(GAPS_OUT)/fault/check.log
+	grep -q "^M3  12.0 nm at (0.009, 2.506) um" $(GAPS_OUT)/fault/gaps.rpt
 
 views: bank-views top-views
 
