@@ -262,17 +262,20 @@ insertion-table-fault:
 # ----------------------------------------------------------------------------
 
 # The kit's deck skips M2 and M3 gaps that touch a short edge, and sign-off
-# runs it on some windows of the top only. Every gap of the top's GDS, the
-# banks included, is measured here against the layer's minimum spacing. A
-# case with one M3 line end 12 nm from a pad must fail.
-GAPS_GDS ?= $(BUILD)/occ_top/results/6_final.gds
+# runs it on some windows of the top only. Every gap of the bank's GDS and
+# of the top's, the banks included, is measured here against the layer's
+# minimum spacing. A case with one M3 line end 12 nm from a pad must fail.
 GAPS_OUT ?= $(BUILD)/metal_gaps
 GAPS     = taskset -c $(OWN_CPUS) $(PYTHON) scripts/metal_gaps.py
 
 .PHONY: metal-gaps metal-gaps-fault
 
 metal-gaps:
-	$(GAPS) $(GAPS_GDS) --top occ_top --report $(GAPS_OUT)/occ_top.rpt
+	rc=0; \
+	$(GAPS) $(BUILD)/occ_bank/results/6_final.gds --top occ_bank --layers M2 M3 M4 M5 M6 \
+	  --report $(GAPS_OUT)/occ_bank.rpt || rc=1; \
+	$(GAPS) $(BUILD)/occ_top/results/6_final.gds --top occ_top --report $(GAPS_OUT)/occ_top.rpt || rc=1; \
+	exit $$rc
 
 metal-gaps-fault:
 	rm -rf $(GAPS_OUT)/fault

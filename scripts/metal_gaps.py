@@ -31,6 +31,7 @@ def main():
     parser.add_argument("gds", type=pathlib.Path)
     parser.add_argument("--top", help="top cell (default: the only top cell)")
     parser.add_argument("--report", type=pathlib.Path, required=True)
+    parser.add_argument("--layers", nargs="+", choices=list(LAYERS), default=list(LAYERS))
     parser.add_argument("--shown", type=int, default=20)
     args = parser.parse_args()
 
@@ -53,7 +54,8 @@ def main():
     # gap is measured from any edge or corner to any other.
     lines = []
     total = 0
-    for name, (number, spacing) in LAYERS.items():
+    for name in args.layers:
+        number, spacing = LAYERS[name]
         index = layout.find_layer(number, 0)
         if index is None:
             fail(f"{args.gds} has no {name} (layer {number}/0)")
@@ -78,7 +80,7 @@ def main():
         print(f"  ... {len(lines) - args.shown} more in {args.report}")
     if total:
         fail(f"{total} gaps below the minimum spacing in {top.name} ({args.gds})")
-    print(f"GAPS PASS: no gap below the minimum spacing on M2 to M7 in {top.name} ({args.gds})")
+    print(f"GAPS PASS: no gap below the minimum spacing on {', '.join(args.layers)} in {top.name} ({args.gds})")
 
 
 if __name__ == "__main__":
