@@ -62,7 +62,7 @@ TOP_SYNTH_INPUTS     := $(TOP_RTL) designs/occ_top.json \
 TOP_FLOORPLAN_INPUTS := constraints/occ_top.sdc $(addprefix flow/lib/,checks.tcl floorplan.tcl scan.tcl) \
                         flow/occ_top/setrc.tcl flow/occ_top/floorplan.tcl \
                         flow/occ_top/macros.tcl flow/occ_top/scan.tcl flow/occ_top/frame.tcl flow/occ_top/channel_rows.tcl \
-                        flow/occ_top/pdn.tcl flow/occ_top/bumps.tcl
+                        flow/occ_top/pdn.tcl flow/occ_top/pdn_post.tcl flow/occ_top/bumps.tcl
 TOP_PLACE_INPUTS     := flow/occ_top/pins.tcl flow/occ_top/place.tcl \
                         flow/occ_top/place_setup.tcl flow/occ_top/feeders.tcl flow/occ_top/spine_links.tcl flow/lib/units.tcl \
                         flow/occ_top/strip_pull.tcl \

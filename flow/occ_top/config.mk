@@ -104,7 +104,7 @@ export POST_FLOORPLAN_TCL    = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL  = $(TOP_FLOW)/scan.tcl
 export PRE_TAPCELL_TCL        = $(TOP_FLOW)/channel_rows.tcl
 export PDN_TCL               = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL          = $(TOP_FLOW)/bumps.tcl
+export POST_PDN_TCL          = $(TOP_FLOW)/pdn_post.tcl
 
 export SCAN_ENABLE_PORT  = scan_en
 
