@@ -30,10 +30,10 @@ foreach net {VDD VSS} {
 # pdngen joins each rail to a 120 nm M5 strap with two- and three-cut vias
 # under a 90 nm M3 pad. The pad's east edge stands 15 nm (VSS) or 3 nm
 # (VDD) from the wire on the next M3 track, under the 18 nm minimum, and the
-# kit's deck skips gaps at such short edges (run top_route_67: three in the
-# north strip beside bank 0). Each stack is drawn again with single cuts on
-# the M3 track nearest its strap's centre, with M3 and M4 pads grown to the
-# layers' minimum areas, so that the pads leave 18 nm to both neighbours.
+# kit's deck skips gaps at such short edges. Each stack is drawn again with
+# single cuts on the M3 track nearest its strap's centre, with M3 and M4
+# pads grown to the layers' minimum areas, so that the pads leave 18 nm to
+# both neighbours.
 set m3_grid   [$block findTrackGrid [$tech findLayer M3]]
 set m3_tracks [$m3_grid getGridX]
 set m3_origin [lindex $m3_tracks 0]
