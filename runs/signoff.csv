@@ -26,11 +26,11 @@ occ_top,core_area_um2,50330.5
 occ_top,die_area_um2,51309.6
 occ_top,excepted_endpoints,78
 occ_top,exceptions,6
-occ_top,hold_slack_ns,-0.025854
+occ_top,hold_slack_ns,0.004991
 occ_top,multicycles,3
 occ_top,period_ns,1
 occ_top,power_mw,157.547
-occ_top,setup_slack_ns,-0.020867
+occ_top,setup_slack_ns,-0.029907
 occ_top,synth_cells,31110
 occ_top,timed_endpoints,30242
 occ_top,wire_length_um,493902
