@@ -14,7 +14,7 @@ four copies of the hardened bank partition (`occ_bank`), each with three
 
 The routed bank (left, run bank_route_07; macros mirrored in two columns on
 the west edge, pins on the spine edge in the east) and the routed top
-(right, run top_route_65, flow of commit fc15d38, with the AXI output gate;
+(right, run top_route_68, flow of commit 241296c, with the AXI output gate;
 banks 0 and 2 R0, banks 1 and 3 MY about the spine, the top's logic in the
 north and south strips; the long vertical wires are links on M7, the only
 signal layer that the top may use over a bank, most of them in the spine;
@@ -30,56 +30,49 @@ from an empty build with the flow of bank_route_09 on the partition of
 95.040 x 92.880 um (`runs/bank_route.rst`, section 7.2;
 `runs/top_route.rst`, section 21.1). Its figures repeat those of bank_r18
 on bank_route_09, on which `signoff run --release` passed too (sign-off run
-bank_rel1).
+bank_rel1). The bank was rebuilt from an empty build once more with the
+same flow (run bank_route_11), repeated those figures, and sign-off bank_r20
+on it ends SIGNOFF PASS occ_bank: 29 passed.
 
-The design as a whole is **not signed off**. The spine's RTL changed after
-the top was laid out: the eight AXI outputs are held low while the AXI
-domain's reset extension (axi_hold) is high, so that no power-up value of
-the AXI registers reaches the master (commit ee13e07; Puttalam-OCC
-Interface, section 8.2). The top was built again with that RTL by make,
-from synthesis, with the flow of commit fc15d38 (run top_route_65; the
-global route now also pads hold misses on their own branch where the pin's
-setup slack allows no cell). `signoff run signoff/occ_top.toml` on it ends
-SIGNOFF FAIL with 24 checks passed (sign-off top_r11; `runs/top_route.rst`,
-sections 21.4 and 21.5):
+The design as a whole is **not signed off**. The top was built by make
+from an empty build with the AXI output gate (commit ee13e07; Puttalam-OCC
+Interface, section 8.2) and the supply stacks of commit 722b93e (run
+top_route_68, flow of commit 241296c): each M2 to M5 stack of the top's
+grid now has single cuts on one M3 track, because pdngen's 90 nm M3 pads
+left 15 nm and 3 nm to the wires on the next track. `signoff run
+signoff/occ_top.toml` on it ends SIGNOFF FAIL with 24 checks passed
+(sign-off top_r12; `runs/top_route.rst`, section 22):
 
-- routing, DRC and LVS: four router markers stayed from round 22 to the
-  last of 30, at the west edge of bank 0 between signal wires and the VDD
-  strap (two M6 shorts of the clock net delaynet_59_clk, one M3 and one M4
-  spacing); DRC reads the M4 one as M4.S.1 and LVS the short as VDD to
-  delaynet_59_clk;
-- slack: after the threshold-voltage swaps ran out, setup misses by 20.9
-  ps at SS on 35 endpoints (clock-gate enables of the slot reclaim unit,
-  release registers reset from rst_n, result-port captures), hold by 18.4
-  ps at FF on 51 release entries fed from bank 1, and hold by 25.9 ps at
-  SS in shift mode on three AXI inputs into u_csr;
-- electrical stays open on its row (256 slew pins at SS, worst 0.976 ns),
-  as on the earlier layout.
+- routing, DRC and LVS pass their items (no router marker, no short or
+  open) and fail only on the pending rows of the earlier layout's markers,
+  which are now removed;
+- slack: setup misses by 29.9 ps at SS on 19 endpoints, worst from rst_n
+  to a release data register; hold passes in every corner and mode (+5.0
+  ps at FF);
+- electrical stays open on its row (210 slew pins at SS, worst 0.768 ns);
+- the record check failed on the changed hold figure, which was then
+  written to `runs/signoff.csv` (run top_rec12).
+
+The ECO stage (`make top-eco`) swaps threshold voltage on the routed
+database, changes cells there (sizes, hold cells, partition clock pads)
+and routes the changed nets, then swaps again.
 
 Bench, gate-level simulation, equivalence, coverage, mutants, power, IR
-drop, clocks and the constraint checks pass. The record check failed on
-the changed figures, which were then written to `runs/signoff.csv` by a
-run of the slack checks with --record (top_rec11). The misses stand in
-`signoff/pending` with their figures, in rows written after that run.
+drop (1.95% VDD, 1.96% VSS), clocks and the constraint checks pass. The
+kit's deck reads 110 of the die's 546 windows and skips M2 and M3 gaps at
+edges of 36 nm or less, so `make metal-gaps` measures every gap of both
+GDS files: the top's has no M2, M3, M5, M6 or M7 gap under its minimum
+(the three M3 gaps of the earlier build are gone), but 121 M4 gaps of 1
+nm at the banks' pin edges, where the bank's GDS draws its pins on the
+pin datatype only (section 22.3). The bank's GDS has none.
 
-The top's ECO stage (`make top-eco`, commit 351dea9) now changes cells on
-the routed database between two passes of threshold-voltage swaps
-(`flow/occ_top/eco_cells.tcl`): larger drives for setup, delay cells for
-hold, delay cells ahead of the partition clock pins that lead the latest
-one, faster clock cells for registers over the insertion limit, and a
-detailed route of the changed database that takes the wires off a net
-whose pin stops the router with DRT-1231 and tries again. Run
-top_route_67 of that flow was still in its detailed route when this was
-written (66 violations after round 16 of 20), so none of its figures is
-here and the layout above is still top_route_65 (`runs/top_route.rst`,
-section 21.7).
-
-Flat timing on top_r11 and bank_r19 (run flat_r9) times every register and
-fails: setup -88.6 ps at SS on the banks' result_0 inputs, the same hold
-misses (-30.2 ps SS shift, -20.3 ps FF), spine clk registers up to 603.6
-ps at SS against 595 ps, and 129.2 ps of skew through the hierarchy at SS
-against 100 ps, because the north banks' clock pins arrive 38 ps before
-the south banks' (242 and 280 ps).
+Flat timing on top_r12 and bank_r20 (run flat_r10) times every register
+and fails on setup, -261.3 ps at SS on bank 0's result_0 inputs behind the
+strip-end links of the electrical row, and on hold, -0.5 ps at FF on the
+release outputs of a bank. The clock now meets its limits: spine clk
+registers up to 567.3 ps at SS against 595 ps, axi_clk up to 547.0 ps, and
+99.2 ps of skew through the hierarchy at SS (86.4 ps at FF) against 100 ps
+(`doc/insertion_delay.rst`).
 
 The layout before the gate, run top_route_58 with the closing ECO of
 commit a7d5713, ended SIGNOFF OPEN with 28 checks passed (sign-off
@@ -107,9 +100,9 @@ um (51,310 um2, aspect 1.231; run top_cts_28), with an 11.88 um spine and
 ## Targets against measured results
 
 Figures are from the runs named; `fcac8f3` and later commits share the RTL
-at queue depth 13. The top's layout figures are of run top_route_65, built
-with the AXI output gate, with the figures of top_route_58, built before it,
-given after them (section Status). "Not measured"
+at queue depth 13. The top's layout figures are of run top_route_68, built
+with the AXI output gate and the single-cut supply stacks, with earlier
+layouts' figures given after them (section Status). "Not measured"
 means that the check has not run on this design yet.
 
 | Target | Limit | Measured | Source |
@@ -125,20 +118,21 @@ means that the check has not run on this design yet.
 | Bank static IR drop, fed where the top's M7 straps cross | at most 0.6% | 0.480% VDD, 0.483% VSS (0.481% VDD in bank_r18; 0.530% and 0.483% before the middle pair, bank_r17) | same run |
 | Bank DRC, routing, LVS | clean | clean (LVS traced to the cells' pins: the kit has no LVS deck) | same run |
 | Bank die area | at most 8,860 um2 | 8,827 um2 | same run |
-| Top setup slack, SS, routed, extracted | at least 0 | -20.9 ps (35 endpoints) with the AXI output gate; before the gate +0.3 ps with the closing ECO, -4.3 ps without it, fourth pass -56.2 ps, first pass -340.2 ps | sign-off run top_r11 (top_route_65, flow of commit fc15d38); top_r10 (top_route_58 with the ECO of commit a7d5713); top_r7; top_r6 (top_route_57); top_r1 (top_route_03) |
-| Top hold slack, FF, routed, extracted | at least 0 | -18.4 ps (51 endpoints), and -25.9 ps at SS in shift mode (3 endpoints), with the gate; before it +4.7 ps with the closing ECO, -2.4 ps without it, first pass -292.0 ps | same runs |
-| Top global-route overflow | 0 | 0 (12,095 in the first pass) | run top_route_65, commit fc15d38; top_route_58; top_route_03 |
-| Top router markers, DRC, LVS shorts | 0 | 4, 2, 1 with the gate, at the west edge of bank 0; 0, 0, 0 before it (first pass 19,844; 1,094; 166) | sign-off run top_r11 (top_route_65); top_r7 (top_route_58); top_r1 |
-| Top static IR drop | at most 2.4% | 1.85% VDD, 2.01% VSS (1.50% and 1.66% before the gate; fourth pass 2.93% and 3.00% in the spine) | sign-off run top_r11; top_r7, `scripts/ir_regions.py`; top_r6 |
-| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 507.6 ps on clk and 528.7 ps on axi_clk, port skew 40.7 ps, clock slew 23.5 ps | sign-off run top_r11 |
-| Top electrical (slew, capacitance) | no miss | 256 slew misses at SS, worst 0.976 ns against 0.32 ns, at the strip-end buffers of the links that should cross a bank (279 and 1.105 ns before the gate) | sign-off runs top_r11 and top_r10 |
+| Top setup slack, SS, routed, extracted | at least 0 | -29.9 ps (19 endpoints); top_route_65 -20.9 ps (35 endpoints); before the gate +0.3 ps with the closing ECO, -4.3 ps without it, fourth pass -56.2 ps, first pass -340.2 ps | sign-off run top_r12 (top_route_68, flow of commit 241296c); top_r11 (top_route_65); top_r10 (top_route_58 with the ECO of commit a7d5713); top_r7; top_r6 (top_route_57); top_r1 (top_route_03) |
+| Top hold slack, FF, routed, extracted | at least 0 | +5.0 ps (every corner and mode met); top_route_65 -18.4 ps (51 endpoints) and -25.9 ps at SS in shift mode; before it +4.7 ps with the closing ECO, -2.4 ps without it, first pass -292.0 ps | same runs |
+| Top global-route overflow | 0 | 0 (12,095 in the first pass) | run top_route_68, commit 241296c; top_route_65; top_route_03 |
+| Top router markers, DRC, LVS shorts | 0 | 0, 0, 0 (DRC on 110 of 546 windows); top_route_65 4, 2, 1 at the west edge of bank 0 (first pass 19,844; 1,094; 166) | sign-off run top_r12 (top_route_68); top_r11 (top_route_65); top_r1 |
+| Metal spacing, every gap of the GDS | none under the layer's minimum | top: M3 none (3 under 18 nm in a clean build of commit 84c91e8), M4 121 gaps of 1 nm at the banks' pin edges, M2, M5 to M7 none; bank: none | `make metal-gaps` (`scripts/metal_gaps.py`) on top_route_68 and bank_route_11 |
+| Top static IR drop | at most 2.4% | 1.95% VDD, 1.96% VSS (top_route_65 1.85% and 2.01%; fourth pass 2.93% and 3.00% in the spine) | sign-off run top_r12; top_r11; top_r6 |
+| Top clocks check (slew at clock pins, port registers near the mean arrival) | pass | pass; mean arrival at SS 489.7 ps on clk and 504.1 ps on axi_clk, port skew 37.7 ps, clock slew 23.0 ps | sign-off run top_r12 |
+| Top electrical (slew, capacitance) | no miss | 210 slew misses at SS, worst 0.768 ns against 0.32 ns, at the strip-end buffers of the links that should cross a bank (256 and 0.976 ns on top_route_65) | sign-off runs top_r12 and top_r11 |
 | Top die area and aspect | at most 51,500 um2, about 1.2 | 51,310 um2, 1.231 | floorplan of run top_cts_28 |
-| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 241.5 to 280.0 ps, macro pins 493.4 to 537.4 ps, bank registers up to 567.4 ps, spine clk registers up to 603.6 ps (over), axi_clk registers up to 571.7 ps (SS); before the gate partition pins 259.6 to 266.5 ps and spine clk registers up to 591.1 ps | `scripts/flat_timing.tcl` on sign-off runs top_r11 and bank_r19 (flat_r9), `doc/insertion_delay.rst`; flat_r7 on top_r10 and bank_r18 |
-| Skew through the hierarchy, port registers in | at most 100 ps | 129.2 ps SS, 109.4 ps FF (before the gate 98.1 and 90.4 ps with the closing ECO, 136.9 ps without it, first pass 446.5 ps) | same runs |
-| Flat setup and hold, SS and FF, both modes | at least 0 | setup -88.6 ps SS func (the banks' result_0 inputs), +156.6 ps FF func; hold +21.6 ps SS func, -30.2 ps SS shift, -20.3 ps FF func and shift; every register timed (before the gate setup -368.2 ps, hold -0.5 ps) | same runs |
+| Insertion delay, flop or SRAM clock pin | at most 595 ps clk, 714 ps axi_clk | partition pins 244.0 to 289.1 ps, macro pins 496.3 to 546.5 ps, bank registers up to 576.6 ps, spine clk registers up to 567.3 ps, axi_clk registers up to 547.0 ps (SS); top_route_65 had spine clk registers up to 603.6 ps (over) | `scripts/flat_timing.tcl` on sign-off runs top_r12 and bank_r20 (flat_r10), `doc/insertion_delay.rst`; flat_r9 on top_r11 and bank_r19 |
+| Skew through the hierarchy, port registers in | at most 100 ps | 99.2 ps SS, 86.4 ps FF (top_route_65 129.2 and 109.4 ps; first pass 446.5 ps) | same runs |
+| Flat setup and hold, SS and FF, both modes | at least 0 | setup -261.3 ps SS func (bank 0's result_0 inputs), +60.4 ps FF func; hold +15.8 ps SS func, +6.0 ps SS shift, -0.5 ps FF func and shift (release outputs of a bank); every register timed (top_route_65 setup -88.6 ps, hold -30.2 ps) | same runs |
 | Routing counts, every region of the top | at most 80% of the tracks | 71.9% at most, in the channels (36.3% at the south mouth, bank links only) | `make route-counts` on the synthesised netlists, commit 849ac8f |
-| Hold buffers | under 8% of cell area | 0.77% bank, 1.04% top (782 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_10 and top_route_65 |
-| SLVT share of cells | at most 35% | 25.2% bank, 14.8% top (5,380 cells) | same runs |
+| Hold buffers | under 8% of cell area | 0.77% bank, 0.98% top (728 cells) | `scripts/cell_mix.tcl` (`make cell-mix`) on bank_route_11 and top_route_68 |
+| SLVT share of cells | at most 35% | 25.2% bank, 15.1% top (5,470 cells) | same runs |
 | Channels between partitions | at most 12 um | 11.88 um spine, 11.34 um channels | floorplan check of run top_cts_12 |
 | Coverage, lines and branches | at least 90% | 99.7% and 99.6% top, 100% bank | `signoff --only coverage`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (both levels) | `signoff --only mutants`, run ci_top_s8 at commit 849ac8f; bank in run bank_r17 |
@@ -159,6 +153,11 @@ not in the estimate. No logic was added or removed for size.
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
 Icarus Verilog, Python 3 and jq; `make model` also needs Debian's rumur.
+The KLayout deck that `signoff` runs on ASAP7 skips M2 and M3 gaps that
+touch an edge of 36 nm or less, and at the top it reads some windows of the
+die only. `make metal-gaps` stands in for that part of the DRC check and
+measures every gap of both levels' GDS; its misses stand in
+`signoff/pending` under `metal_gaps`, with the reason marked as the tool's.
 
 | Command | What it does |
 |---|---|
@@ -171,7 +170,7 @@ Icarus Verilog, Python 3 and jq; `make model` also needs Debian's rumur.
 | `make top-eco` | the top's ECO on the routed database: swaps, cell changes with a detailed route of the changed nets, swaps again (`flow/occ_top/eco.tcl`, `flow/occ_top/eco_cells.tcl`) |
 | `make top-final`, `make top-views` | the top to GDS and its hand-off views in `build/occ_top/views` |
 | `make signoff` | every level from a clean checkout to GDS, the four-state and scan shift checks, `signoff run` at both levels, then flat timing and the cell-mix check, whatever the verdicts before them |
-| `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`), the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`), the partition budget table against the bank's SDC (`scripts/partition_budgets.py`) and the clock insertion table against its limits (`scripts/insertion_table.py`), each with its fault case |
+| `make own-checks` | flat timing at SS and FF in both modes (`scripts/flat_timing.tcl`), the hold-buffer and SLVT shares (`scripts/cell_mix.tcl`), the partition budget table against the bank's SDC (`scripts/partition_budgets.py`), the clock insertion table against its limits (`scripts/insertion_table.py`) and every metal gap of the bank's and the top's GDS against the layer's minimum spacing (`scripts/metal_gaps.py`), each with its fault case |
 | `make view-boundary` | the top timed with the bank's Liberty views and flat at SS and FF in both modes, compared at the bank boundary in `doc/view_boundary.rst` (`scripts/view_timing.tcl`, `scripts/view_compare.py`) |
 
 Stages rerun when the content of their inputs changes. `build/` may be a
@@ -211,26 +210,20 @@ levels from an empty build through the top's detailed route.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top with the AXI output gate (run top_route_65, sign-off top_r11)
-  fails routing, DRC and LVS on four router markers at the west edge of
-  bank 0, which stayed from round 22 to the last of the detailed route's
-  30 rounds, and slack: setup -20.9 ps at SS on 35 endpoints, hold -18.4
-  ps at FF on 51 release entries of bank 1 and -25.9 ps at SS in shift
-  mode on three AXI inputs, once the threshold-voltage swaps had run out
-  (`runs/top_route.rst`, sections 21.4 and 21.5). Each stands in
-  `signoff/pending`. The global route had met setup (+0.8 ps) and, but for
-  the branch-padded u_csr/clear_request at +1.7 ps, hold with margin; the
-  extracted wires read setup -78.4 ps before the swaps.
-- Cell changes on the routed database are now part of the ECO stage
-  (`flow/occ_top/eco_cells.tcl`, commit 351dea9). Its trial on the working
-  tree (top_route_66) routed 184 hold cells and 38 size changes in 1 h 13
-  min and left three markers at the same west edge of bank 0; run
-  top_route_67, with the partition clock pads, the insertion swaps and
-  the marker nets' neighbours routed again, was still routing when this
-  was written, and neither has been signed off (section 21.7). Loaded in
-  a new session, a routed database can stop the router with DRT-1231 on a
-  pin that no change touched (probe redrt_65); the stage takes that net's
-  wires off and routes again, which top_route_67 needed once.
+- The top (run top_route_68, sign-off top_r12) misses setup by 29.9 ps
+  at SS on 19 endpoints after the ECO stage. Its global route had met
+  setup (+0.1 ps); the extracted wires read -60.5 ps before the swaps, the
+  cell changes reached -7.0 ps on the wires before their reroute, and the
+  swaps after it ended at -29.7 ps (`runs/top_route.rst`, section 22.2).
+- The banks' GDS draws each M4 pin on the pin datatype (40/251) only, and
+  the bank's own wire ends 0.228 um short of the pin edge on the drawing
+  layer, so the top's via on each pin stands 1 nm from that wire on 40/0:
+  121 M4 gaps in the top's GDS (`make metal-gaps`), with the connection
+  made on the pin datatype alone. Drawing the pins on 40/0 needs the bank
+  built and signed off again; it is not done.
+- The ECO stage can meet DRT-1231 on a routed database loaded in a new
+  session, on a pin that no change touched (probe redrt_65); it takes that
+  net's wires off and routes again. top_route_68 did not need it.
 - The power-up test takes its start states from Verilator's random start
   (+verilator+rand+reset+2 with a seed). Nine of the twelve runs' seeds were
   chosen so that axi_clk does not rise during the first core reset and the
@@ -260,14 +253,14 @@ Each miss stands in `signoff/pending` with its figure. In short:
   13,084 after round 3 with their nets' layers assigned by congestion
   (top_route_63; `runs/top_route.rst`, section 19). None of these is in
   the flow.
-- The closing ECO changes threshold voltage only. On top_route_58 it met
-  timing with +0.3 ps of setup at SS (sign-off top_r10); on top_route_65 it
-  ran out (above). A post-route pass with delay cells and incremental
-  detailed routing on the trial database of top_route_53 grew its detailed
-  route to 611,219 markers in its first round, and the cell changes above
-  stopped on DRT-1231, so neither is in the flow.
-- Slew: 256 pins over 0.32 ns at SS on top_route_65, worst 0.976 ns (279
-  and 1.105 ns on top_route_58), at the strip-end
+- Threshold-voltage swaps alone met timing on top_route_58 with +0.3 ps
+  of setup at SS (sign-off top_r10) and ran out on top_route_65; with the
+  cell changes of the ECO stage, top_route_68 still misses setup by 29.9
+  ps (above). A post-route pass with delay cells and incremental detailed
+  routing on the trial database of top_route_53 grew its detailed route to
+  611,219 markers in its first round and is not in the flow.
+- Slew: 210 pins over 0.32 ns at SS on top_route_68, worst 0.768 ns (256
+  and 0.976 ns on top_route_65), at the strip-end
   buffers of those links, driven by the bank's BUFx4f or by a strip-end
   buffer over up to 274 um of M2 to M5 (DR-38, DR-42). A stronger output
   buffer in the bank needs the bank built and signed off again, and does
@@ -276,16 +269,14 @@ Each miss stands in `signoff/pending` with its figure. In short:
   slew limit: an extraction of the routed layout (the flow's rules, SS)
   reads 670 nets over 288 ps, up to 1.282 ns at bank 1's result_valid[0]
   (probe ext_slew_58, DR-44). Flat timing shows those edges as setup.
-- Flat timing on top_route_65 (flat_r9): setup -88.6 ps at SS func on the
-  banks' result_0 inputs, hold -30.2 ps at SS in shift mode and -20.3 ps at
-  FF (the top's own hold misses above), the spine's clk registers up to
-  603.6 ps at SS against the 595 ps limit, and 129.2 ps of skew through the
-  hierarchy at SS (109.4 ps at FF) against 100 ps: the ECO's slow partition
-  feeds leave the north banks' clock pins at 242 ps and the south banks' at
-  280 ps. On top_route_58 the same ECO had met the skew (98.1 ps, flat_r7)
-  and flat setup missed by 368.2 ps on bank 1's result inputs. The
-  partition budget table matches the bank's SDC; the insertion table
-  (`doc/insertion_delay.rst`, of flat_r9) fails on the limits.
+- Flat timing on top_route_68 (flat_r10): setup -261.3 ps at SS func on
+  bank 0's result_0 inputs, behind the strip-end links of the slew item
+  above, and hold -0.5 ps at FF on a bank's release outputs. The clock
+  meets its limits there: spine clk registers up to 567.3 ps at SS and
+  99.2 ps of skew through the hierarchy at SS (86.4 ps at FF), with the
+  partition clock pads of the ECO stage. The partition budget table
+  matches the bank's SDC, and the insertion table
+  (`doc/insertion_delay.rst`, of flat_r10) meets its limits.
 - The bank's Liberty views time the bank's inputs with a sharp edge, so
   timing of the top on them reads +45.5 ps on bank 1's result_0 inputs at
   SS where flat timing reads -368.2 ps (run view_r8 on sign-off runs
@@ -312,12 +303,12 @@ Each miss stands in `signoff/pending` with its figure. In short:
   (cell mix and budgets pass, the insertion table fails on the SS skew);
   `make own-checks` now runs every check before it fails.
 - Gate-level simulation of both levels' final netlists together (`make
-  gate-sim`) passes its five tests on top_route_65 with bank_route_10
+  gate-sim`) passed its five tests on top_route_65 with bank_route_10
   (run gate_sim_65: workload, latency and the three reset tests), but in
   zero delay: the cells' functional models carry no delay, so no
-  unit-delay run has been made. Sign-off's own gate-level check simulates
-  the top's final netlist with the bank as its RTL (24 of 24 runs pass in
-  top_r11).
+  unit-delay run has been made. It has not been run on top_route_68.
+  Sign-off's own gate-level check simulates the top's final netlist with
+  the bank as its RTL (24 of 24 runs pass in top_r12).
 - The routing counts (`make route-counts`) count each link on its planned
   path, while the router is free to take another path of the same length
   (DR-30), as the link behind the flat setup miss shows.
