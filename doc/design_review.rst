@@ -355,7 +355,9 @@ DR-45  the banks' earliest registers led the     serious   the ECO's first step 
        spine's latest by 136.9 ps at SS (454.2             that carries the clock to one           SS, 90.4 ps at FF); probes
        and 591.1 ps, flat_r5): the tree put the            partition pin alone at its slowest      flat_skew_s1, flat_skew_s2;
        partition pins at 221.6 to 239.9 ps                 flavour, 38.8 ps later at SS            open again on top_route_65: 129.2
-                                                           (flow/occ_top/swaps.tcl)                ps at SS, 109.4 ps at FF (flat_r9)
+                                                           (flow/occ_top/swaps.tcl)                ps at SS, 109.4 ps at FF (flat_r9);
+                                                           and the ECO stage pads the early        met on top_route_68: 99.2 ps at
+                                                           pins (flow/occ_top/eco_cells.tcl)       SS, 86.4 ps at FF (flat_r10)
 DR-46  flat timing counted the port budgets      minor     the banks' clock is cut while the       fixed: flat_r7's reference registers
        from the mean over every register, the              constraints are read, so the mean is    in func mode are sign-off top_r10's;
        banks' too, 38 ps earlier at FF than the            the spine's, as in the top's sessions   its FF hold passes

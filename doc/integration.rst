@@ -22,8 +22,8 @@ Its ports, words and registers are specified in Puttalam-OCC Interface.
 clk is the L1 clock of the streaming multiprocessor at 1.0 GHz, so releases
 land in the L1 staging buffer without a crossing. It enters on the north edge
 at the spine. The plan clocks the block's port registers 450 ps after the
-clk pin at the slow corner; on the layout of run top_route_65 the mean clock
-arrival at the registers on clk is 507.6 ps at SS (sign-off run top_r11). The
+clk pin at the slow corner; on the layout of run top_route_68 the mean clock
+arrival at the registers on clk is 489.7 ps at SS (sign-off run top_r12). The
 budgets of section 3 count from that mean, so the chip's
 tree should clock the flops that talk to the block at the same time.
 
@@ -93,8 +93,8 @@ keeps one M7 strap pair only, the one nearest the middle of the partition's
 M6 supply pins, which gives the partition's analysis 119 feed points a
 rail. The spine's own M7 pair runs in its north half only, where the clock
 tree's delay buffers sit. The chip's drop to the bumps is not included.
-The top reads 1.85% on VDD and 2.01% on VSS (sign-off run top_r11), and
-the partition 0.480% on VDD and 0.483% on VSS (sign-off run bank_r19).
+The top reads 1.95% on VDD and 1.96% on VSS (sign-off run top_r12), and
+the partition 0.480% on VDD and 0.483% on VSS (sign-off run bank_r20).
 
 5 Hand-off views
 ================

@@ -447,13 +447,13 @@ ps at SS, and reads the skew through both levels at 98.1 ps at SS and 90.4 ps
 at FF. The pins sit about 60 ps after the plan's 200 ps, which leaves the
 latest bank register 41 ps under the insertion limit.
 
-On the layout built again with the AXI output gate (run top_route_65) the
-same ECO leaves the partition pins at 241.5 to 242.1 ps for the north banks
-and 279.9 to 280.0 ps for the south banks at SS. The flat run (sign-off
-runs top_r11 and bank_r19, flat run flat_r9) puts the bank registers at
-474.4 to 567.4 ps and the spine's clk registers up to 603.6 ps, over the
-limit, and reads the skew through both levels at 129.2 ps at SS and 109.4
-ps at FF, over the 100 ps limit.
+On the layout built again with the AXI output gate (run top_route_68) the
+ECO stage's clock pads leave the partition pins at 244.0 to 244.4 ps for the
+north banks and 289.1 ps for the south banks at SS. The flat run (sign-off
+runs top_r12 and bank_r20, flat run flat_r10) puts the bank registers at
+477.3 to 576.6 ps and the spine's clk registers up to 567.3 ps, and reads
+the skew through both levels at 99.2 ps at SS and 86.4 ps at FF, within the
+100 ps limit.
 
 7.3 Resets
 ----------
