@@ -44,8 +44,8 @@ signoff/occ_top.toml` on it ends SIGNOFF FAIL with 24 checks passed
 (sign-off top_r12; `runs/top_route.rst`, section 22):
 
 - routing, DRC and LVS pass their items (no router marker, no short or
-  open) and fail only on the pending rows of the earlier layout's markers,
-  which are now removed;
+  open; DRC also with `--seed 1`, run top_drc_s1) and fail only on the
+  pending rows of the earlier layout's markers, which are now removed;
 - slack: setup misses by 29.9 ps at SS on 19 endpoints, worst from rst_n
   to a release data register; hold passes in every corner and mode (+5.0
   ps at FF);
